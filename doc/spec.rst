@@ -766,10 +766,58 @@ net, wherever the site falls.
 Bumps
 ^^^^^
 
-The bumps sit on a 50 um grid centered on the die, VDD where the column and row numbers add to an
-even number and VSS elsewhere. Over a core of 224 x 291 um that is four columns (at -75, -25, 25 and
-75 um from the center) and six rows (at -125 to 125 um), 24 sites, 12 for each rail. In the IR
-analysis each bump feeds its rail at points 4 um apart along the M9 straps inside its 16 um square.
+The bumps sit on a 50 um grid with a site at the center of the die, and every site of that grid
+that falls on the die carries a bump. VDD takes the sites whose column and row numbers add to an even
+number and VSS the others. On the die of 230.5 x 299.7 um that is five columns and five rows, 25
+sites, of which 13 are VDD (the center and the four corners among them) and 12 are VSS. The outer
+sites stand 15 um from the west and east edges and 50 um from the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y / x (um)
+     - 15.2
+     - 65.2
+     - 115.2
+     - 165.2
+     - 215.2
+   * - 249.85
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 199.85
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 149.85
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 99.85
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 49.85
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+In the sign-off IR check each bump feeds its rail on every M9 strap of that rail whose center line
+crosses the bump's 16 um square, at four points 4 um apart inside the square. The straps repeat
+every 6 um and the sites every 50 um, so a square holds two or three straps of its rail depending on
+the column. That gives 136 feed points on VDD and 124 on VSS, written to the sign-off configuration
+by ``scripts/bump_sources.py``.
 
 Power and current at SS
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -794,7 +842,7 @@ the one of the specification, because the macro models carry no power.
      - **about 230**
    * - At 1.25 times
      - 176 to 183
-     - about 287, or 24 mA per VDD bump
+     - about 287, or 22 mA per VDD bump and 24 mA per VSS bump
 
 Static drop at SS
 ^^^^^^^^^^^^^^^^^
@@ -803,11 +851,11 @@ The limit of the specification is 3% per rail at 1.25 times the virus power. Sta
 current, so sign-off holds it as 2.4% at the simulated power, which is 15.1 mV at 0.63 V.
 
 We estimate the drop in two parts. The spreading part treats M8 and M9 as a resistive sheet fed at
-the 12 bump squares of one rail, with the macro currents on their footprints and the logic current
-spread over the rest. The kit gives no resistance for M8 and M9, so we take the M7 value, about
-0.4 ohm per square, and 30% coverage per net gives 1.33 ohm per square. The local part is the path
-from M8 down to a macro's M4 pins, worked from the kit's M5 to M7 resistances with the pitches
-above.
+12 bump squares of one rail, as in the four by six array first planned, with the macro currents on
+their footprints and the logic current spread over the rest. The kit gives no resistance for M8 and
+M9, so we take the M7 value, about 0.4 ohm per square, and 30% coverage per net gives 1.33 ohm per
+square. The local part is the path from M8 down to a macro's M4 pins, worked from the kit's M5 to M7
+resistances with the pitches above.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-# Clock tree: core_clk and apb_clk trees, SRAM clocks beside their read registers, timing repair
+# Clock tree: core_clk tree built by hand, apb_clk tree, timing repair
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 read_db $build/4_place.odb
@@ -9,140 +9,23 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# Loads of a clock net, through the tree's buffers. Clock gates and registers end the walk.
-proc tree_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match "BUF*" [[$inst getMaster] getName]]} {
-      lappend loads {*}[tree_loads [[$inst findITerm Y] getNet]]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
-# Buffered nets of a clock, from the port down to the leaves, without gated branches
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [string match "BUF*" [[$inst getMaster] getName]]} {
-      lappend nets {*}[tree_nets [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $nets
-}
+# core_clk: clock gate copies and the hand-built tree
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
-# Mean of early and late arrival of the rising clock at a pin, in ps
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times core_clk $corner] * 1e12}]
-}
-
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# SRAM clock pins
-# The tree builder puts the SRAMs on a macro tree of their own, which clocked them far ahead of
-# the registers. Their clock pins are taken off the net here and joined to the register tree
-# once it is built.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend macros $inst
-    [$inst findITerm clk] disconnect
-  }
-}
-
-# tree
-# BUFx12 throughout, with leaf clusters no wider than a channel. The dummy loads are left out
-# because the platform's CKINVDC cells have no layout (CTS-0118).
+# apb_clk: 45 registers in the south band, left to the tree builder
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 40 \
+  -clk_nets {apb_clk} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx12_ASAP7_75t_SL} \
   -apply_ndr none \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# SRAM clocks beside their read registers
-# The read registers of a bank half sit behind its read clock gate and a few levels of
-# buffers. The SRAM's clock copies that branch: the net that feeds the gate also feeds a chain
-# of BUFx12, one for the gate and one for each buffer level under it, which runs from the gate
-# towards the SRAM's clock pin. The copy then tracks the registers across corners.
-proc branch_depth {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [string match "BUF*" [[$inst getMaster] getName]]} {
-      return [expr {1 + [branch_depth [[$inst findITerm Y] getNet]]}]
-    }
-  }
-  return 0
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set hookups {}
-foreach inst $macros {
-  regexp {^u_bank([0-3])\.u_sram_(lo|hi)\.} [$inst getName] -> bank half
-  set gate [$block findInst "u_bank$bank.u_read_gate_$half.u_icg"]
-  set gated [[$gate findITerm GCLK] getNet]
-  set registers [tree_loads $gated]
-  set total 0.0
-  foreach iterm $registers {
-    set total [expr {$total + [clock_arrival [sta_pin $iterm] ss]}]
-  }
-  set target [expr {$total / [llength $registers]}]
-
-  set stages [expr {1 + [branch_depth $gated]}]
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] -> pin_x pin_y
-  lassign [$gate getLocation] gate_x gate_y
-  set name [string map {. _} [$inst getName]]
-  set net [[$gate findITerm CLK] getNet]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_${name}_$stage"]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clknet_${name}_$stage"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set share [expr {($stage + 1.0) / $stages}]
-    $buffer setLocation [expr {round($gate_x + $share * ($pin_x - $gate_x))}] \
-      [expr {round($gate_y + $share * ($pin_y - $gate_y))}]
-    $buffer setPlacementStatus PLACED
-    foreach supply {VDD VSS} {
-      [$buffer findITerm $supply] connect [$block findNet $supply]
-    }
-  }
-  $clock_pin connect $net
-  lappend hookups [list $inst $target $stages]
-}
-estimate_parasitics -placement
-foreach hookup $hookups {
-  lassign $hookup inst target stages
-  puts [format "%s: clock at %.1f ps, read registers at %.1f ps (SS), %d buffers" [$inst getName] \
-    [clock_arrival [sta_pin [$inst findITerm clk]] ss] $target $stages]
-}
 detailed_placement
+estimate_parasitics -placement
 
 # Port budgets follow the tree, so the SDC is read a second time. A third read in one session
 # fails on the ports whose delays already have a reference pin.
@@ -150,8 +33,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 puts "after the tree: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+set arrivals [lmap times [dict values [dict get [::tree_arrival::latencies] core_clk]] {expr {[dict get $times late] * 1e12}}]
+puts [format "core_clk late arrival at SS: %.1f to %.1f ps over %d sinks" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 
 # timing repair
+# The clock gate copies share their enable nets, which now reach up to 17 gates, so slew and
+# load are repaired first.
+repair_design -verbose
+estimate_parasitics -placement
 # Setup repair is bounded: the placement it starts from has not closed timing, and past a few
 # hundred moves it only trades TNS on the clock gate enables, which the gates' early clock binds.
 repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
@@ -170,21 +60,15 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # non-default rule on the trunk
-# Double width and spacing on every net of the tree above the leaf buffers
+# Double width and spacing on the trunk and the first three levels of the H-tree, which are
+# long and shared by thousands of registers. The last level and the leaves stay on the default
+# rule, where the channels are crowded.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets 0
-foreach clock {core_clk apb_clk} {
-  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && ![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-      }
-    }
-    if {!$leaf} {
-      $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-      incr trunk_nets
-    }
+foreach net [$block getNets] {
+  if {[regexp {^clktree_(trunk|h(_[0-3]){0,2})(_repeater[0-9])?_net$} [$net getName]]} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    incr trunk_nets
   }
 }
 puts "clock trunk nets with the non-default rule: $trunk_nets"

@@ -13,9 +13,10 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 VIEW_SDC ?= constraints/func.sdc
 BACKEND_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: cts route final gds views clock-report FORCE
+.PHONY: cts grt route final gds views clock-report FORCE
 
 cts: $(FLOW_BUILD)/5_cts.odb
+grt: $(FLOW_BUILD)/6_1_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
@@ -42,14 +43,21 @@ endef
 
 # clock tree and timing repair
 $(FLOW_BUILD)/stamps/5_cts: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/cts.tcl flow/corners.tcl,)
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/cts.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_arrival.tcl flow/corners.tcl,)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/stamps/5_cts
 	$(call backend_stage,flow/cts.tcl,5_cts)
 
-# routing and fill
-$(FLOW_BUILD)/stamps/6_route: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/route.tcl flow/corners.tcl,)
+# global route and repair
+$(FLOW_BUILD)/stamps/6_1_grt: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/grt.tcl flow/corners.tcl,)
+
+$(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/stamps/6_1_grt
+	$(call backend_stage,flow/grt.tcl,6_1_grt)
+
+# detailed route and fill
+$(FLOW_BUILD)/stamps/6_route: $(FLOW_BUILD)/6_1_grt.odb FORCE
+	$(call backend_stamp,$< flow/route.tcl flow/corners.tcl,)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 	$(call backend_stage,flow/route.tcl,6_route)

@@ -23,6 +23,7 @@ if {[catch {
   read_db $::env(CLOCK_DB)
   set corners [list $::env(CLOCK_CORNER)]
   source $root/flow/corners.tcl
+  source $root/flow/clock_arrival.tcl
   if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
   } else {
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
     incr macro_count
   }
 }
-if {[catch {::clock_arrival::latencies {}} latencies]} {
+if {[catch {::tree_arrival::latencies} latencies]} {
   puts "clock report: cannot time the tree: $latencies"
   exit 2
 }
@@ -56,8 +57,8 @@ foreach clock {core_clk apb_clk} {
   }
   set times {}
   set macro_times {}
-  dict for {pin corners} [dict get $latencies $clock] {
-    set time [expr {[dict get $corners $::env(CLOCK_CORNER)] * 1e12}]
+  dict for {pin arrival} [dict get $latencies $clock] {
+    set time [expr {([dict get $arrival early] + [dict get $arrival late]) / 2.0 * 1e12}]
     lappend times [list $time [sta::get_full_name $pin]]
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend macro_times $time

@@ -1,5 +1,6 @@
 # Vesoul-RF, flat block in ASAP7
-include = "signoff/vesoul_rf.limits.toml"
+# the bump feed points for the IR check are written by scripts/bump_sources.py
+include = ["signoff/vesoul_rf.limits.toml", "signoff/vesoul_rf.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -36,6 +37,19 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# APB read data bits that are 0 in ID, PARAM and BIST_STATUS alike, so their response register
+# bits are constant
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[4]", "apb_prdata[5]", "apb_prdata[7]", "apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "reserved or zero bits in every APB register; the response register bit is always 0"
+
+# BIST_CTRL has one writable bit, START
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "BIST_CTRL.START (apb_pwdata[0]) is the only writable register bit"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,146 @@
+# Global route with congestion and M6 reports, timing repair on routed parasitics, antennas
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+read_db $build/5_cts.odb
+source [file join [file dirname [info script]] corners.tcl]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+file mkdir $build/reports
+
+# layers
+# Signals stay on M2 to M7, and clocks start at the platform's M4.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M2 carries the cell pins' access and the M2 rails, and M3 most of the local escapes, so they
+# keep half and a third of their tracks free for the detailed router. Above them the platform's
+# quarter stays.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# global route
+set congestion $build/reports/6_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion -verbose
+set guides $build/reports/6_route.guide
+write_guides $guides
+
+# M6 over the macros
+# Over a macro M6 is the only free horizontal layer. For each macro we count, in every gcell
+# column, the nets whose M6 guides cross its height, against the M6 tracks left there by the
+# supply straps.
+set m6 [$tech findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set m6_tracks [$m6_grid getGridY]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# M6 guides: {net {x1 y1 x2 y2} ...}
+set m6_guides {}
+set file [open $guides]
+while {[gets $file line] >= 0} {
+  if {[llength $line] == 5 && [lindex $line 4] eq "M6"} {
+    lappend m6_guides [list $net {*}[lrange $line 0 3]]
+  } elseif {[llength $line] == 1 && $line ne "(" && $line ne ")"} {
+    set net $line
+  }
+}
+close $file
+
+set gcell [expr {[lindex [lsort -integer [lmap guide $m6_guides {expr {[lindex $guide 3] - [lindex $guide 1]}}]] 0]}]
+set m6_report [open $build/reports/6_m6_over_macros.rpt w]
+puts $m6_report [format "%-28s %8s %8s %8s %8s" macro tracks "max use" "mean use" "max pct"]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set free 0
+  foreach y $m6_tracks {
+    if {$y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set blocked 0
+    foreach strap $straps {
+      lassign $strap low high west east
+      if {$y >= $low - 40 && $y <= $high + 40 && $west < [$box xMax] && $east > [$box xMin]} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      incr free
+    }
+  }
+  set columns {}
+  foreach guide $m6_guides {
+    lassign $guide net x1 y1 x2 y2
+    if {$y2 <= [$box yMin] || $y1 >= [$box yMax] || $x2 <= [$box xMin] || $x1 >= [$box xMax]} {
+      continue
+    }
+    for {set x [expr {max($x1, [$box xMin])}]} {$x < min($x2, [$box xMax])} {incr x $gcell} {
+      dict set columns [expr {($x - [$box xMin]) / $gcell}] $net 1
+    }
+  }
+  set most 0
+  set sum 0
+  set count [expr {max(1, ([$box xMax] - [$box xMin]) / $gcell)}]
+  dict for {column nets} $columns {
+    set most [expr {max($most, [dict size $nets])}]
+    incr sum [dict size $nets]
+  }
+  puts $m6_report [format "%-28s %8d %8d %8.1f %7.1f%%" [$inst getName] $free $most \
+    [expr {double($sum) / $count}] [expr {100.0 * $most / max(1, $free)}]]
+}
+close $m6_report
+puts [exec cat $build/reports/6_m6_over_macros.rpt]
+
+# overflow stops the stage
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "global route overflow, see $congestion"
+}
+puts "global route: no overflow"
+
+estimate_parasitics -global_routing
+puts "after global route: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# timing repair on global-route parasitics
+# Placement estimates miss the detours around the macros, so setup and hold are repaired again
+# here, with the router updating only the nets that changed.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "global route overflow after repair, see $congestion"
+}
+estimate_parasitics -global_routing
+puts "after repair: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+puts "failing endpoints: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+
+
+# antennas
+# ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
+if {[check_antennas -report_file $build/reports/6_antenna_global.rpt] > 0} {
+  repair_antennas -iterations 5
+}
+
+write_db $build/6_1_grt.odb
