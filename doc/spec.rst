@@ -701,34 +701,40 @@ the straps) and carry the write data.
 Clock plan
 ----------
 
-``core_clk`` enters at the middle of the south edge. Its trunk runs north on M5 to M7 with a
-non-default rule (double width and spacing) to the center channel, where all eight macro clock pins
-lie, and branches from there along the center channel, down the four channels and into the bands.
-The leaf buffers stay spread along the channels, because the insertion limit does not let them sit
-far from the macro edges. The macro clock pins take their clock from the center-channel level and are
-balanced to the flops.
+``core_clk`` enters at the middle of the south edge. A BUFx24 beside the pin drives the trunk north
+to the core's center with one repeater. From there an H-tree of four-way branches splits the core
+into 4, 16 and 64 rectangles, so every branch of one level has the same length (131, 65 and 33 um).
+The trunk and the first three levels run with a non-default rule of double width and spacing, and
+the router takes them mostly to M6 and M7.
+
+The leaves of the tree are leaf drivers, each near the registers it drives: copies of the RTL clock
+gates, leaf buffers for the ungated registers and one buffer beside each SRAM's clock pin. The flow
+copies every RTL gate until each copy drives at most 16 registers within 30 um, and sizes it to that
+load (ICGx1, x2 or x4), because one gate of the RTL drives up to 544 registers, and a tree under it
+would put every gated register three buffer levels behind the others. The copies share the gate's
+enable and test enable, so the logic is unchanged. In each of the 64 rectangles a buffer drives
+every dozen leaf drivers. A register or SRAM is then always the same number of stages from the pin,
+and the SRAM clocks arrive with their read registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Segment at SS
-     - Estimate (ps)
-   * - Pin to the center channel (125 um, two buffers)
-     - 90
-   * - Center channel to the channel and band branches
-     - 60
-   * - Branches along channels and bands
-     - 80
-   * - Clock gate
-     - 45
-   * - Leaf buffers and wire
-     - 55
-   * - **Insertion, against a limit of 350**
-     - **330**
+   * - Segment at SS, placement estimate with clock wires on M5 (run cts-3)
+     - Late arrival (ps)
+   * - Pin, trunk buffer, repeater and center buffer (150 um)
+     - 100
+   * - Level-one repeater and level-two buffer
+     - 65
+   * - Level-three buffer
+     - 40 to 60
+   * - Last-level buffer and leaf driver
+     - 35 to 75
+   * - **Latest sink, mean of early and late, against a limit of 350**
+     - **305**
 
 Skew is held to 80 ps over every sink, the macros included. ``apb_clk`` has a small tree in the south
-band with about 100 sinks. In ``shift`` both clocks come from their own pins at 10 ns.
+band, built by the tree builder, with 45 sinks. In ``shift`` both clocks come from their own pins at 10 ns.
 
 
 Power plan

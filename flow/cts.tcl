@@ -57,6 +57,7 @@ if {[sta::endpoint_violation_count min] > 0} {
 }
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # non-default rule on the trunk

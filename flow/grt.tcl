@@ -128,6 +128,7 @@ repair_design -verbose
 repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {
   error "global route overflow after repair, see $congestion"

@@ -13,11 +13,12 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 VIEW_SDC ?= constraints/func.sdc
 BACKEND_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: cts grt route final gds views clock-report FORCE
+.PHONY: cts grt route eco final gds views clock-report FORCE
 
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_1_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/6_eco.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
 views: $(FLOW_RESULTS)/vesoul_rf_ss.lib $(FLOW_RESULTS)/vesoul_rf_ff.lib
@@ -62,8 +63,15 @@ $(FLOW_BUILD)/stamps/6_route: $(FLOW_BUILD)/6_1_grt.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 	$(call backend_stage,flow/route.tcl,6_route)
 
+# timing ECO on extracted parasitics
+$(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco.tcl flow/corners.tcl,)
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/stamps/6_eco
+	$(call backend_stage,flow/eco.tcl,6_eco)
+
 # final database, netlist and parasitics
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_route.odb FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_eco.odb FORCE
 	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/final.tcl flow/corners.tcl,)
 
 $(FLOW_RESULTS)/final.odb: $(FLOW_BUILD)/stamps/final

@@ -1,0 +1,87 @@
+# Timing ECO on the routed database: repair on extracted parasitics, reroute what changed
+#
+# Slew, load, setup and hold are repaired at both corners on parasitics extracted from the
+# routed wires. Only the cells that the repair adds, resizes or moves, and their nets, lose their
+# wires and are routed again. With nothing to repair the database passes through unchanged.
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+read_db $build/6_route.odb
+source [file join [file dirname [info script]] corners.tcl]
+file mkdir $build/reports
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $build/reports/6_eco_before.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+proc timing_line {label} {
+  puts [format "%s: setup %.1f ps (%d failing), hold %.1f ps (%d failing), slew %d, load %d" $label \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+    [sta::worst_slack -min] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+timing_line "routed"
+
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
+  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$failing == 0} {
+  puts "eco: nothing to repair"
+  write_db $build/6_eco.odb
+  exit
+}
+
+# Cells as they stand, to find what the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+global_connect
+
+# Nets of every added, resized or moved cell lose their wires.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set drc_report $build/reports/6_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+
+write_db $build/6_eco.odb
