@@ -169,10 +169,11 @@ Power grid and bumps
 --------------------
 
 The block carries its own grid from the M1 and M2 rails up to M9. M8 and M9 are supply only, with
-straps of 1.8 um, a VDD and VSS pair every 6 um. The bumps sit on a 50 um grid centered on the die,
-VDD where the column and row numbers add to an even number and VSS elsewhere, which gives four columns
-by six rows and 12 bumps for each rail over the block. The chip places its VDD and VSS bumps on these
-sites and lands them on the block's M9.
+straps of 1.8 um, a VDD and VSS pair every 6 um. The bumps sit on a 50 um grid with a site at the
+center of the die, VDD where the column and row numbers add to an even number and VSS elsewhere, which
+gives five columns by five rows over the block, 13 VDD bumps and 12 VSS bumps. The chip places its
+VDD and VSS bumps on these sites and lands them on the block's M9. The specification lists the
+sites.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,8 @@ sites and lands them on the block's M9.
      - 141 to 146 mW (96 mW of it in the macros at 12 mW each)
    * - Supply current
      - about 230 mA, about 287 mA at 1.25 times
-   * - Current per VDD bump at 1.25 times
-     - about 24 mA
+   * - Current per bump at 1.25 times
+     - about 22 mA (VDD) and 24 mA (VSS)
    * - Static drop per rail at the virus power
      - about 2.0%, against 2.4% held at sign-off
 

@@ -754,13 +754,13 @@ Grid
      - 0.54 um
    * - M5 (vertical)
      - 0.12 um, whole core including the macros (to their M4 pins)
-     - 2.16 um
+     - 5.4 um
    * - M6 (horizontal)
      - 0.288 um
-     - 4.32 um over cells, 8.64 um over macros
+     - 5.4 um over cells, 8.64 um over macros
    * - M7 (vertical)
-     - 0.288 um
-     - 5.4 um
+     - 0.544 um
+     - 10 um
    * - M8 (horizontal), M9 (vertical)
      - 1.8 um, below the 2.0 um maximum width
      - 6 um

@@ -13,7 +13,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 VIEW_SDC ?= constraints/func.sdc
 BACKEND_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: cts grt route eco final gds views clock-report FORCE
+.PHONY: cts grt route eco final gds views final-picture clock-report FORCE
 
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_1_grt.odb
@@ -121,6 +121,16 @@ $(FLOW_RESULTS)/vesoul_rf_ss.lib $(FLOW_RESULTS)/vesoul_rf_ff.lib &: $(FLOW_BUIL
 	$(call backend_stage,flow/views.tcl,views_ss,VIEW_CORNER=ss)
 	$(call backend_stage,flow/views.tcl,views_ff,VIEW_CORNER=ff)
 	cp $(VIEW_SDC) $(dir $(VIEW_SDC))common.sdc $(FLOW_RESULTS)/
+
+# layout picture of the final database
+final-picture: $(FLOW_RESULTS)/final.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	rm -f $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/final_full.png
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -gui flow/picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/reports/final_full.png $(FLOW_BUILD)/reports/final.png 4
+	rm -f $(FLOW_BUILD)/reports/final_full.png
+	@test -s $(FLOW_BUILD)/reports/final.png || { echo "no layout picture"; exit 1; }
 
 # core_clk insertion and skew at both corners, on the tree and on the extracted final database
 clock-report: $(FLOW_BUILD)/5_cts.odb $(FLOW_RESULTS)/final.odb
