@@ -117,3 +117,23 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - -
      - 32,806 with macros
      - `cts-2 <cts-2.rst>`_
+   * - cts-3
+     - 44fb2a6
+     - hand-built clock tree and repair
+     - 1.5
+     - 0
+     - 9.7
+     - -
+     - -
+     - 32,497 with macros
+     - `cts-3 <cts-3.rst>`_
+   * - route-1
+     - 44fb2a6
+     - global route and repair; detailed route stopped
+     - 1.6
+     - 0
+     - 10.0
+     - 0
+     - about 120 router violations
+     - 32,497 with macros, before repair
+     - `route-1 <route-1.rst>`_
