@@ -3,9 +3,8 @@ First route of the hand-built tree
 
 This run took the clock tree of run cts-3 (second version) through global route, repair on
 global-route parasitics and detailed route, with ``flow/grt.tcl`` and ``flow/route.tcl`` of commit
-1f3a7f9 at 8 threads. Global route was clean in 20 minutes. Detailed route did not finish before
-the changes had to be handed in, so there is no routed database, no GDS and no sign-off run of the
-routed design yet.
+1f3a7f9 at 8 threads. Global route was clean in 20 minutes. Detailed route did not finish in the
+time left, so there is no routed database, no GDS and no sign-off run of the routed design yet.
 
 Global route
 ------------
@@ -51,7 +50,7 @@ violations are left, about 2.5 minutes each, but the count fell slowly after the
      - 5
      - 9
      - 13
-     - 19
+     - 20
    * - Violations
      - 21,115
      - 2,742
@@ -60,13 +59,16 @@ violations are left, about 2.5 minutes each, but the count fell slowly after the
      - 296
      - 225
      - 147
-     - 129
+     - 121
+
+The run was stopped during pass 21, three hours and eight minutes after it started. The last
+count, after pass 20:
 
 .. code-block:: text
 
    Viol/Layer          M2     M4     M5
-   Recheck              2      1      0
-   Rect Only           12      0     72     42
+   Recheck              1      0      0
+   Rect Only            9     69     42
 
 In the first pass the violations were mostly end-of-line keep-outs on M2 (6,658), where the cell
 pins are reached, and what is left are shapes that break the rectangle-only rule of M4 and M5,
@@ -82,5 +84,9 @@ last violations are mended by the scripted ECO stage. The M2 end-of-line keep-ou
 cell pins' access rather than at the tracks, since global route left half of M2 free, so the
 placement density around the crossbar and the hold buffers is the first thing to look at.
 
+On the database after global route, ``signoff run --only placement,grid,macros`` passed (4 of 4,
+7 of 7, 7 of 7), with the grid fed at the bump points. Its power and IR checks stopped, as they
+must, because extraction found no routed net.
+
 Not run: the ECO stage, extraction, the final database, GDS, the clock report on extracted
-parasitics and any sign-off check of a routed design.
+parasitics and the other sign-off checks of a routed design.

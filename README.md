@@ -60,7 +60,9 @@ Open:
   done. The one detailed route (run route-1) ran over three hours at 8 threads, with 40.9 GB at
   its peak, and still had about 120 violations (rectangle-only shapes on M4 and M5) when it had to
   be stopped. Every sign-off figure above marked "not run" is open, and the clock figures rest on
-  the placement estimate.
+  the placement estimate. The scripted ECO stage (`flow/eco.tcl`) and the final-database picture
+  have not yet run on a routed database. On the database after global route the sign-off
+  placement, grid and macro checks pass, the grid fed at the bump points.
 - The first IR estimate (run ir-1) missed the drop limit on both rails, with more than half of the
   drop below M9. Denser M6 pairs over the macros and wider M8 and M9 straps (run ir-2) bring the
   estimate within the limit, with 0.7 mV left on VSS at the read registers of channel B. The sign-off
