@@ -31,6 +31,8 @@ tracks over ``u_bank3.u_sram_hi.u_macro`` at most, the macro next to channel B's
 
 After repair on global-route parasitics the design has 68,789 cells (taps, fill and macros apart),
 of which 5,679 are hold buffers and 1,604 belong to the clock tree, gates included.
+``scripts/check_cells.py`` on that database gives 3.9% SLVT cells and 47.9% utilization with the
+macros.
 
 Detailed route
 --------------

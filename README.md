@@ -35,7 +35,7 @@ whole run.
 | `core_clk` insertion and skew | 350 ps, 80 ps | 305.2 ps, 62.8 ps at SS; 211.0 ps, 44.8 ps at FF (placement estimate) | cts-3 | 616fe5e |
 | Utilization | 46% at the floorplan | 46.5% placed | place-4 | 44fb2a6 |
 | Outline | 1.3:1, long side north-south | 230.5 x 299.7 um die, aspect 1.300 | own-checks | 616fe5e |
-| SLVT share of cells | at most 28% | 1.7% placed, 2.8% after the clock tree | own-checks | 616fe5e |
+| SLVT share of cells | at most 28% | 1.7% placed, 3.9% after the tree and global-route repair | own-checks, route-1 | 1f3a7f9 |
 | Cells as placed | about 50,000 (ceiling 100,000) | 61,389 placed, 68,789 after the tree and repair (5,679 hold buffers) | scan-1, route-1 | 1f3a7f9 |
 | Static IR drop at 1.25 times power-virus power | 3% (2.4% at simulated power) | estimate 2.50% VDD, 2.86% VSS (vectorless, before the clock tree and routing) | ir-2 | 974908f |
 | DRC, LVS, antenna, routing | clean | not run; detailed route stopped at 121 violations | route-1 | 1f3a7f9 |
