@@ -6,8 +6,9 @@ in the specification. Rows 1 to 18 come from the review of the first plan. Rows 
 the review of the plan after those fixes, which changed the crossbar, the BIST handshake and the
 swizzle rule. Rows D1 to D5 come from the review of a later change to the architecture: the first
 placement (run place-1) missed setup on the ``wb_*`` inputs, so a write's holds are now decoded in
-the cycle after its acceptance from registered state instead of from the pins. Coverage that has not
-yet run is marked planned.
+the cycle after its acceptance from registered state instead of from the pins. Rows C1 to C6 come
+from the review of the clock tree built by our own scripts in place of the tree builder's (run
+cts-3). Coverage that has not yet run is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +210,47 @@ yet run is marked planned.
      - The exact rule is stated: ``wb_ready`` in cycle *e* is high when every queue holds at most one
        write after edge *e*, counting the write accepted at *e*, with no credit for commits.
      - not checked exactly by the bench (listed as a weakness)
+   * - C1
+     - A leaf driver whose clock pin lies just outside the core loses its clock without an error,
+       because every driver is taken off the clock net first and only pins inside the core's
+       rectangle are joined again. A gate copy placed at registers in the top row has its pin
+       0.02 um above the core, and its 16 registers would go unclocked.
+     - serious (not met on the current placement)
+     - Pin positions are clamped to the core when the rectangles are filled, and the stage stops
+       when a leaf driver has no clock or the number of sinks behind the tree differs from the
+       number before it.
+     - run cts-3, tree rebuilt with the same result (1,381 leaf drivers, 12,628 sinks); the stop
+       seen with one register taken off the tree
+   * - C2
+     - Eight of the twenty level-two and level-three buffers sit at rectangle centers that fall on a
+       macro, and legalization moves them 5 to 19 um, so the level-one branches are 137 to 144 um
+       and the level-two branches 54 to 90 um instead of 131 and 65.
+     - minor
+     - None yet. The skew of 62.8 ps includes it. The specification gives the lengths as drawn and
+       says that legalization moves these buffers.
+     - clock report on the final database (planned)
+   * - C3
+     - The trunk repeater cannot sit halfway, which is on a south-row macro, and slides to the south
+       band's edge, 37.5 um from the trunk buffer, leaving about 109 um of trunk over the macro.
+     - minor
+     - The script's comment and the specification say where it lands. Whether it helps at all is to
+       be judged on extracted parasitics.
+     - clock report on the final database (planned)
+   * - C4
+     - A clock gate with no loads stopped the gate copying on an empty list.
+     - minor
+     - Such a gate is reported and left as it is.
+     - none on this design (all 45 gates have loads)
+   * - C5
+     - The non-default rule is chosen by net name, so a repeater on a level-three branch would lose
+       it, and the name pattern allows at most nine repeaters.
+     - minor
+     - None yet. No level-three branch has a repeater.
+     - run cts-3 (27 nets with the rule, as intended)
+   * - C6
+     - The equivalence and crossing checks were claimed for the gate copies on the database of the
+       first tree, with 658 copies, while the flow builds the second, with 1,205.
+     - minor
+     - The checks were run on the second tree after global route.
+     - ``signoff run --only equiv,crossings,structure`` on run route-1's database (6 of 6, 9 of 9,
+       7 of 7)

@@ -702,8 +702,11 @@ Clock plan
 ----------
 
 ``core_clk`` enters at the middle of the south edge. A BUFx24 beside the pin drives the trunk north
-to the core's center with one repeater. From there an H-tree of four-way branches splits the core
-into 4, 16 and 64 rectangles, so every branch of one level has the same length (131, 65 and 33 um).
+to the core's center with one repeater, which sits at the south band's edge because the halfway
+point lies on a macro. From there an H-tree of four-way branches splits the core into 4, 16 and 64
+rectangles, so every branch of one level is drawn with the same length (131, 65 and 33 um). Eight
+of the twenty level-two and level-three buffers fall on a macro and are moved 5 to 19 um into the
+nearest channel, so their branches differ by up to 25 um.
 The trunk and the first three levels run with a non-default rule of double width and spacing, and
 the router takes them mostly to M6 and M7.
 

@@ -65,6 +65,10 @@ foreach gate $gates {
       lappend loads $iterm
     }
   }
+  if {[llength $loads] == 0} {
+    puts "clock gates: [$gate getName] drives nothing and is left as it is"
+    continue
+  }
   set groups [split_loads $loads $clone_size $clone_span]
 
   # The first group stays on the original gate, which moves to its registers.

@@ -46,6 +46,7 @@ proc centroid {iterms} {
 }
 
 # ungated registers and SRAMs
+set sink_count [llength [::tree_arrival::sinks $clock_net]]
 set registers {}
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -170,10 +171,13 @@ foreach inst [$block getInsts] {
 # each driven from its centroid, because the rectangles over the collectors hold up to 40 of
 # them. The other levels sit at the rectangle's center and drive the four quarters.
 proc htree_node {level levels x0 y0 x1 y1 drivers name} {
-  global branch_master trunk_master branch_repeaters last_size leaf_span
+  global branch_master trunk_master branch_repeaters last_size leaf_span core
   set inside {}
   foreach iterm $drivers {
+    # A pin just outside the core, such as a gate copy's in the top row, counts at the edge.
     lassign [$iterm getAvgXY] -> x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
       lappend inside $iterm
     }
@@ -230,6 +234,7 @@ set root [lindex [htree_node 1 4 [$core xMin] [$core yMin] [expr {[$core xMax] +
   $drivers clktree_h] 0]
 
 # trunk from the clock pin to the center, about 150 um with one repeater
+# The halfway point lies on a south-row macro, so the repeater slides south to the band's edge.
 set trunk [clock_buffer $trunk_master clktree_trunk]
 [$trunk findITerm A] connect $clock_net
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -239,10 +244,20 @@ place_at $trunk $trunk_x $trunk_y
 lassign [[$root getInst] getLocation] root_x root_y
 $root connect [repeat_branch [[$trunk findITerm Y] getNet] $trunk_x $trunk_y $root_x $root_y 1 clktree_trunk]
 
+# Every leaf driver must be back on the tree, and every register and SRAM behind one.
 set tree_buffers 0
 foreach inst [$block getInsts] {
   if {[string match clktree_* [$inst getName]]} {
     incr tree_buffers
   }
+}
+foreach iterm $drivers {
+  if {[$iterm getNet] eq "NULL"} {
+    error "core_clk tree: leaf driver [[$iterm getInst] getName] has no clock"
+  }
+}
+set sinks [llength [::tree_arrival::sinks $clock_net]]
+if {$sinks != $sink_count} {
+  error "core_clk tree: $sinks sinks behind the tree, $sink_count before it"
 }
 puts "core_clk tree: $tree_buffers buffers, $leaf_count of them leaf buffers for registers and SRAMs, [llength $drivers] leaf drivers"

@@ -93,6 +93,18 @@ The gate copies share their enable nets, which first showed -429 ps of gating se
 collector enable that now reaches up to 17 gates. ``repair_design`` ahead of timing repair took
 that to zero. On the database of the first version, ``signoff run --only equiv,crossings`` passed
 (6 of 6 and 9 of 9), so the copies keep the netlist equal to the synthesized one, and the bench
-passed on its netlist after global route (``gatesim``, 24 of 24).
+passed on its netlist after global route (``gatesim``, 24 of 24). On the second version after
+global route (run route-1) equivalence, crossings and structure passed again (6 of 6, 9 of 9,
+7 of 7).
+
+A review of the tree found one latent fault and five small ones (doc/design_review.rst, rows C1
+to C6). The stage now stops when a leaf driver is left without a clock or the number of sinks
+behind the tree differs from the number before it. Rebuilt with that check, the tree is the same
+(354 buffers, 1,381 leaf drivers, late arrivals 292.9 to 376.6 ps before repair), and with one
+register taken off the tree on purpose the stage stops:
+
+.. code-block:: text
+
+   Error: cts_bad.tcl, 16 core_clk tree: 12627 sinks behind the tree, 12628 before it
 
 Not checked here: the tree on extracted parasitics, which the final database gives.

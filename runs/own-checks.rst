@@ -39,6 +39,9 @@ lines of odb Python in a scratch build folder and not kept.
    * - ``scan_shift.sh``
      - netlist with ``.SI(scan_in[5])`` of chain 5's first flop tied to 1'b0
      - recorded in run scan-1 and in the script's header
+   * - tree check in ``flow/clock_tree.tcl``
+     - one register taken off the clock before the tree is built
+     - ``core_clk tree: 12627 sinks behind the tree, 12628 before it``, the stage stops (run cts-3)
    * - ``make xcheck``
      - ``rf_mbist.v`` without reset on ``test_bist_done`` and ``test_bist_fail``
      - 484 errors, recorded in ``mk/checks.mk`` and commit a8668ab

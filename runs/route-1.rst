@@ -90,5 +90,10 @@ On the database after global route, ``signoff run --only placement,grid,macros``
 7 of 7, 7 of 7), with the grid fed at the bump points. Its power and IR checks stopped, as they
 must, because extraction found no routed net.
 
+Our own IR estimate (``flow/ir_estimate.tcl``, vectorless, as in run ir-2) on this database gave an
+average drop of 7.4 mV on VDD and 7.9 mV on VSS but a worst drop of 2.2 V, which only cells that
+the solver sees without a supply connection can give, while the sign-off grid check found every
+supply pin connected. The difference was not looked into, so the estimate gives no figure here.
+
 Not run: the ECO stage, extraction, the final database, GDS, the clock report on extracted
 parasitics and the other sign-off checks of a routed design.

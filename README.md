@@ -29,7 +29,7 @@ whole run.
 | Line and branch coverage | at least 90% | 100% | `signoff --only coverage` (CI) | 1f3a7f9 |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` (CI) | 1f3a7f9 |
 | Bench on the netlist after global route | all pass | 24 of 24 items | `signoff --only gatesim`, first tree | 616fe5e |
-| Netlist equal to the synthesized one, crossings | proved | 6 of 6, 9 of 9 items | `signoff --only equiv,crossings`, first tree | 616fe5e |
+| Netlist equal to the synthesized one, crossings, structure | proved, clean | 6 of 6, 9 of 9, 7 of 7 items | `signoff --only equiv,crossings,structure`, route-1 database | 1f3a7f9 |
 | Setup and hold after global route, SS and FF, flow SDC | 28 ps / 8 ps uncertainty | +1.6 ps / +10.0 ps, global-route parasitics | route-1 | 1f3a7f9 |
 | Setup and hold in every mode, extracted, 5% OCV | 28 ps / 8 ps uncertainty | not run (no routed database) | | |
 | `core_clk` insertion and skew | 350 ps, 80 ps | 305.2 ps, 62.8 ps at SS; 211.0 ps, 44.8 ps at FF (placement estimate) | cts-3 | 616fe5e |
