@@ -1,9 +1,8 @@
 """Vt mix, utilization and outline (openroad -python -no_init -exit check_cells.py DATABASE)."""
-import os
 import re
 import sys
 
-import odb
+from database_check import check, load, misses
 
 MACRO = "fakeram7_256x256"
 MACRO_COUNT = 8
@@ -11,36 +10,12 @@ SLVT_MAX = 28.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 
-misses = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "MISS  ") + message)
-    if not condition:
-        misses.append(message)
-
-
-def load(path):
-    if not os.path.isfile(path):
-        print(f"MISS  no database at {path}")
-        sys.exit(1)
-    database = odb.dbDatabase.create()
-    try:
-        odb.read_db(database, path)
-    except Exception as error:
-        print(f"MISS  cannot read {path}: {error}")
-        sys.exit(1)
-    if database.getChip() is None:
-        print(f"MISS  no design in {path}")
-        sys.exit(1)
-    return database.getChip().getBlock()
-
 
 def main():
     if len(sys.argv) != 2:
         print("MISS  usage: check_cells.py DATABASE")
         sys.exit(1)
-    block = load(sys.argv[1])
+    _, block = load(sys.argv[1])
     dbu = block.getDbUnitsPerMicron()
 
     # cell census

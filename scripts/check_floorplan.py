@@ -1,10 +1,10 @@
 """Floorplan, pin and scan targets (openroad -python -no_init -exit check_floorplan.py FLOORPLAN PLACED)."""
 import argparse
-import os
 import re
 import sys
 
 import odb
+from database_check import check, load, misses
 
 UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 2.0
@@ -23,30 +23,6 @@ ORIENTATION = {
 }
 PIN_FACING = ["east", "west", "east", "west"]
 CONTROL_FACING = {"lo": "north", "hi": "south"}
-
-misses = []
-
-
-def check(condition, message):
-    print(("ok    " if condition else "MISS  ") + message)
-    if not condition:
-        misses.append(message)
-
-
-def load(path):
-    if not os.path.isfile(path):
-        print(f"MISS  no database at {path}")
-        sys.exit(1)
-    database = odb.dbDatabase.create()
-    try:
-        odb.read_db(database, path)
-    except Exception as error:
-        print(f"MISS  cannot read {path}: {error}")
-        sys.exit(1)
-    if database.getChip() is None:
-        print(f"MISS  no design in {path}")
-        sys.exit(1)
-    return database, database.getChip().getBlock()
 
 
 def area_um2(master, dbu):
