@@ -52,7 +52,9 @@ flops) shift correctly in simulation (run scan-1), and no control output is unkn
 most 16 registers, one H-tree from the south pin, and the SRAM clocks at the same depth as their
 read registers. On placement parasitics it meets 350 ps and 80 ps at SS and FF, against 450.6 ps
 and 130.1 ps with the tree builder. Global route has no overflow and meets setup and hold on its
-parasitics. Each own check has been seen to fail on a bad input (runs/own-checks.rst).
+parasitics. A review of the tree change found one latent fault, now guarded, and five small ones
+(doc/design_review.rst, rows C1 to C6). Each own check has been seen to fail on a bad input
+(runs/own-checks.rst).
 
 Open:
 
@@ -67,7 +69,10 @@ Open:
   drop below M9. Denser M6 pairs over the macros and wider M8 and M9 straps (run ir-2) bring the
   estimate within the limit, with 0.7 mV left on VSS at the read registers of channel B. The sign-off
   IR check is now fed at the bumps (13 VDD and 12 VSS on a 5 by 5 array, four points on each M9
-  strap under a bump), but it has not run: it needs the routed design and the virus activity.
+  strap under a bump), but it has not run: it needs the routed design and the virus activity. Our
+  own vectorless estimate on the database after global route gave a worst drop of 2.2 V, which
+  only cells seen without a supply can give, while the sign-off grid check found every supply pin
+  connected. That difference has not been looked into (runs/route-1.rst).
 - RTL freeze is not declared, since the whole sign-off run that it waits for has not been made. No
   run so far has asked for an RTL change.
 - `make model` has one listed miss: the variant in which `wb_ready` gives credit for a commit at
