@@ -21,13 +21,13 @@ whole run.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained sets per cycle, two entries | at least 0.9 | 0.9295 | `signoff --only bench` (CI) | 1f3a7f9 |
-| Conflict-free sets per cycle | at least 1.0 | 1.0 | `signoff --only bench` (CI) | 1f3a7f9 |
-| Conflict-free latency | at most 7 cycles | 4 | `signoff --only bench` (CI) | 1f3a7f9 |
-| Idle bank cycles in the power virus | 0 | 0 | `signoff --only bench` (CI) | 1f3a7f9 |
-| Bench runs on the RTL | all pass | 12 of 12 runs | `signoff --only bench` (CI) | 1f3a7f9 |
-| Line and branch coverage | at least 90% | 100% | `signoff --only coverage` (CI) | 1f3a7f9 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` (CI) | 1f3a7f9 |
+| Sustained sets per cycle, two entries | at least 0.9 | 0.9295 | `signoff --only bench` (CI) | b60c6c9 |
+| Conflict-free sets per cycle | at least 1.0 | 1.0 | `signoff --only bench` (CI) | b60c6c9 |
+| Conflict-free latency | at most 7 cycles | 4 | `signoff --only bench` (CI) | b60c6c9 |
+| Idle bank cycles in the power virus | 0 | 0 | `signoff --only bench` (CI) | b60c6c9 |
+| Bench runs on the RTL | all pass | 12 of 12 runs | `signoff --only bench` (CI) | b60c6c9 |
+| Line and branch coverage | at least 90% | 100% | `signoff --only coverage` (CI) | b60c6c9 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` (CI) | b60c6c9 |
 | Bench on the netlist after global route | all pass | 24 of 24 items | `signoff --only gatesim`, first tree | 616fe5e |
 | Netlist equal to the synthesized one, crossings, structure | proved, clean | 6 of 6, 9 of 9, 7 of 7 items | `signoff --only equiv,crossings,structure`, route-1 database | 1f3a7f9 |
 | Setup and hold after global route, SS and FF, flow SDC | 28 ps / 8 ps uncertainty | +1.6 ps / +10.0 ps, global-route parasitics | route-1 | 1f3a7f9 |
@@ -103,8 +103,8 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It took
-23 minutes in a clean clone on this machine at commit 1f3a7f9 (5 passed, 0 failed), over the 20
-minutes aimed at, mostly global placement.
+22 minutes in a clean clone with an empty HOME on this machine at commit b60c6c9 (5 passed, 0
+failed), over the 20 minutes aimed at, mostly global placement. Later commits change only the README.
 
 | Command | What it does |
 |---|---|
