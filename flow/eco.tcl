@@ -77,8 +77,16 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+set end_iter 64
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iter $::env(DROUTE_END_ITER)
+}
+source [file join [file dirname [info script]] route_mend.tcl]
 set drc_report $build/reports/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+puts "eco: detailed route violations [marker_count $drc_report]"
+set violations [mend_routes $drc_report 3 $end_iter $build/6_eco_mend.odb]
+puts "eco: $violations violations left"
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement

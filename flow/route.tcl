@@ -9,31 +9,13 @@ file mkdir $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # detailed route
+# The pass limit keeps a run that stops converging from taking the day; whatever is left is
+# written to the marker file and mended in flow/route_finish.tcl.
+set end_iter 64
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iter $::env(DROUTE_END_ITER)
+}
 set drc_report $build/reports/6_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
-}
-puts "detailed route violations: $violations"
-check_antennas -report_file $build/reports/6_antenna.rpt
-
-# clock trunk layers
-set trunk {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk [$net getName]
-  }
-}
-report_wire_length -net $trunk -detailed_route -verbose -file $build/reports/6_clock_trunk.rpt
-
-# fill
-# Plain fillers only, since decap cells placed after routing can break spacing to the wires.
-# Each threshold voltage has its own implant, so every row gap takes a filler of its neighbours' kind.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
-
-write_db $build/6_route.odb
-write_def $build/6_route.def
+detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+write_db $build/6_route_drt.odb
+source [file join [file dirname [info script]] route_finish.tcl]

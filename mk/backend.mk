@@ -1,6 +1,8 @@
 # Stages after placement: clock tree, routing, final database, GDS and hand-off views
 BUILD ?= build
 THREADS ?= 4
+# detailed-route pass limit (flow/route.tcl)
+DROUTE_END_ITER ?= 30
 
 ORFS_FLOW ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(ORFS_FLOW)/platforms/asap7
@@ -34,7 +36,8 @@ BACKEND_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	VIEW_SDC=$(abspath $(VIEW_SDC)) \
-	THREADS=$(THREADS)
+	THREADS=$(THREADS) \
+	DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 define backend_stage
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -58,14 +61,14 @@ $(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/stamps/6_1_grt
 
 # detailed route and fill
 $(FLOW_BUILD)/stamps/6_route: $(FLOW_BUILD)/6_1_grt.odb FORCE
-	$(call backend_stamp,$< flow/route.tcl flow/corners.tcl,)
+	$(call backend_stamp,$< flow/route.tcl flow/route_finish.tcl flow/route_mend.tcl flow/corners.tcl,$(DROUTE_END_ITER))
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 	$(call backend_stage,flow/route.tcl,6_route)
 
 # timing ECO on extracted parasitics
 $(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco.tcl flow/corners.tcl,)
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco.tcl flow/route_mend.tcl flow/corners.tcl,)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/stamps/6_eco
 	$(call backend_stage,flow/eco.tcl,6_eco)

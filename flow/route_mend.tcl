@@ -1,0 +1,60 @@
+# Marker files of the detailed router and mending rounds (sourced by flow/route_finish.tcl and
+# flow/eco.tcl)
+
+# Net names in a marker file ("srcs: net:NAME ..." lines)
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  foreach line [split [exec cat $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {[regexp {^net:(.+)$} $src -> name]} {
+        dict set nets $name 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Violations in a marker file; a missing file is an error, never a zero.
+proc marker_count {report} {
+  if {![file exists $report]} {
+    error "route: no marker file $report"
+  }
+  return [regexp -all -line {^\s*violation type} [exec cat $report]]
+}
+
+# Every net named in a marker loses its wires and the router runs again with the others kept,
+# for at most the given rounds; a round that does not lower the count ends the mending. Each
+# round keeps its input markers as NAME_ROUND.rpt and its database as SAVE. Returns the
+# violations left.
+proc mend_routes {report rounds end_iter save} {
+  set block [ord::get_db_block]
+  set violations [marker_count $report]
+  for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
+    set ripped 0
+    foreach name [marker_nets $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr ripped
+      }
+    }
+    if {$ripped == 0} {
+      puts "mend round $round: no routed signal net named in the markers"
+      break
+    }
+    file rename -force $report "[file rootname $report]_$round.rpt"
+    detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1
+    set before $violations
+    set violations [marker_count $report]
+    puts "mend round $round: $ripped nets routed again, violations $before -> $violations"
+    write_db $save
+    if {$violations >= $before} break
+  }
+  return $violations
+}
