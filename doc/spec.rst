@@ -707,8 +707,9 @@ point lies on a macro. From there an H-tree of four-way branches splits the core
 rectangles, so every branch of one level is drawn with the same length (131, 65 and 33 um). Eight
 of the twenty level-two and level-three buffers fall on a macro and are moved 5 to 19 um into the
 nearest channel, so their branches differ by up to 25 um.
-The trunk and the first three levels run with a non-default rule of double width and spacing, and
-the router takes them mostly to M6 and M7.
+The trunk and the first three levels run with a non-default rule of double spacing at the default
+width. A double width was tried first and left rectangle-only violations on M2, M4 and M5 where its
+wires met vias and pins of default width (runs route-1 and route-2).
 
 The leaves of the tree are leaf drivers, each near the registers it drives: copies of the RTL clock
 gates, leaf buffers for the ungated registers and one buffer beside each SRAM's clock pin. The flow

@@ -61,17 +61,11 @@ global_connect
 estimate_parasitics -placement
 
 # non-default rule on the trunk
-# Double width and spacing on the trunk and the first three levels of the H-tree, which are
-# long and shared by thousands of registers. The last level and the leaves stay on the default
-# rule, where the channels are crowded.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[regexp {^clktree_(trunk|h(_[0-3]){0,2})(_repeater[0-9])?_net$} [$net getName]]} {
-    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-    incr trunk_nets
-  }
-}
+# Double spacing on the trunk and the first three levels of the H-tree, which are long and shared
+# by thousands of registers (flow/trunk_rule.tcl). The last level and the leaves stay on the
+# default rule, where the channels are crowded.
+source [file join [file dirname [info script]] trunk_rule.tcl]
+set trunk_nets [llength [apply_trunk_rule clock_trunk]]
 puts "clock trunk nets with the non-default rule: $trunk_nets"
 
 report_worst_slack -max
