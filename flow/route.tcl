@@ -1,21 +1,8 @@
 # Detailed route and fill
-set build $::env(FLOW_BUILD)
-set_thread_count $::env(THREADS)
-read_db $build/6_1_grt.odb
-source [file join [file dirname [info script]] corners.tcl]
-
-set block [ord::get_db_block]
-file mkdir $build/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+set route_db 6_1_grt.odb
+source [file join [file dirname [info script]] route_setup.tcl]
 
 # detailed route
-# The pass limit keeps a run that stops converging from taking the day; whatever is left is
-# written to the marker file and mended in flow/route_finish.tcl.
-set end_iter 64
-if {[info exists ::env(DROUTE_END_ITER)]} {
-  set end_iter $::env(DROUTE_END_ITER)
-}
-set drc_report $build/reports/6_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
 write_db $build/6_route_drt.odb
 source [file join [file dirname [info script]] route_finish.tcl]

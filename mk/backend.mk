@@ -61,7 +61,7 @@ $(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/stamps/6_1_grt
 
 # detailed route and fill
 $(FLOW_BUILD)/stamps/6_route: $(FLOW_BUILD)/6_1_grt.odb FORCE
-	$(call backend_stamp,$< flow/route.tcl flow/route_finish.tcl flow/route_mend.tcl flow/corners.tcl,$(DROUTE_END_ITER))
+	$(call backend_stamp,$< flow/route.tcl flow/route_setup.tcl flow/route_finish.tcl flow/route_mend.tcl flow/corners.tcl,$(DROUTE_END_ITER))
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 	$(call backend_stage,flow/route.tcl,6_route)

@@ -3,19 +3,10 @@
 # other wire kept; then the routing stage ends as flow/route_finish.tcl does (mending, antennas,
 # fill, 6_route.odb). A run of the flow from the placement gives the trunk this rule at the tree
 # and needs no such step.
-set build $::env(FLOW_BUILD)
-set_thread_count $::env(THREADS)
-read_db $build/6_route_drt.odb
-source [file join [file dirname [info script]] .. flow corners.tcl]
+set route_db 6_route_drt.odb
+source [file join [file dirname [info script]] .. flow route_setup.tcl]
 source [file join [file dirname [info script]] .. flow trunk_rule.tcl]
 
-set block [ord::get_db_block]
-file mkdir $build/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
-set end_iter 30
-if {[info exists ::env(DROUTE_END_ITER)]} {
-  set end_iter $::env(DROUTE_END_ITER)
-}
 set nets [apply_trunk_rule clock_trunk_2s]
 foreach net $nets {
   set wire [$net getWire]
@@ -24,7 +15,6 @@ foreach net $nets {
   }
 }
 puts "trunk nets routed again: [llength $nets]"
-set drc_report $build/reports/6_route_drc.rpt
 file rename -force $drc_report $build/reports/6_route_drc_wide.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
 write_db $build/6_route_drt2.odb
