@@ -13,6 +13,10 @@ interface description (Vesoul-RF interface). This document is the design behind 
 power plans and the sizes they were derived from. The design review table (Vesoul-RF design review) lists the faults found
 in the plan and where each fix lives.
 
+RTL freeze: the RTL (``rtl/``) is frozen as it stands at commit 44fb2a6, the RTL of the first
+whole sign-off run of the routed design (run route-2). A later change to it needs a reason from a
+report, a review or a failing test, written in its commit.
+
 
 Block overview
 --------------

@@ -137,3 +137,13 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - about 120 router violations
      - 32,497 with macros, before repair
      - `route-1 <route-1.rst>`_
+   * - route-2
+     - 44fb2a6
+     - detailed route (30 passes), final, GDS, views, whole sign-off run; no ECO
+     - -22.4
+     - -318.2
+     - -4.0
+     - 0
+     - 108 router markers; sign-off 163 DRC markers, 1 short
+     - 10,183 (standard cells with taps)
+     - `route-2 <route-2.rst>`_

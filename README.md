@@ -8,16 +8,16 @@ to the execution lanes (east edge). Results come back from the writeback arbiter
 registers, memory BIST, scan and the clocks enter on the south edge. The block is implemented flat
 in ASAP7 at 1.06 GHz (943 ps).
 
-<img src="runs/place-4.png" width="300" alt="Placed Vesoul-RF: eight SRAMs in two rows, logic in the channels and bands">
-
-The picture is the placed design of run place-4 (macros in light green, standard cells in grey,
-supply straps in red).
-
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Nothing is signed off: the design has not
-yet been routed to the end, so `signoff` has run its function, logic and early checks but no
-whole run.
+Figures come from the runs named, on the commit given. Nothing is signed off. The design has been
+routed to GDS once (run route-2) and `signoff run` has run whole on it, in every mode and corner,
+with the verdict SIGNOFF FAIL: timing, electrical, DRC and LVS items fail, and every one of them
+now stands in `signoff/pending` (see Status).
+
+<img src="runs/route-2.png" width="300" alt="Routed Vesoul-RF, run route-2">
+
+The picture is the final database of run route-2.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -28,53 +28,65 @@ whole run.
 | Bench runs on the RTL | all pass | 12 of 12 runs | `signoff --only bench` (CI) | b60c6c9 |
 | Line and branch coverage | at least 90% | 100% | `signoff --only coverage` (CI) | b60c6c9 |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` (CI) | b60c6c9 |
-| Bench on the netlist after global route | all pass | 24 of 24 items | `signoff --only gatesim`, first tree | 616fe5e |
-| Netlist equal to the synthesized one, crossings, structure | proved, clean | 6 of 6, 9 of 9, 7 of 7 items | `signoff --only equiv,crossings,structure`, route-1 database | 1f3a7f9 |
-| Setup and hold after global route, SS and FF, flow SDC | 28 ps / 8 ps uncertainty | +1.6 ps / +10.0 ps, global-route parasitics | route-1 | 1f3a7f9 |
-| Setup and hold in every mode, extracted, 5% OCV | 28 ps / 8 ps uncertainty | not run (no routed database) | | |
-| `core_clk` insertion and skew | 350 ps, 80 ps | 305.2 ps, 62.8 ps at SS; 211.0 ps, 44.8 ps at FF (placement estimate) | cts-3 | 616fe5e |
-| Utilization | 46% at the floorplan | 46.5% placed | place-4 | 44fb2a6 |
-| Outline | 1.3:1, long side north-south | 230.5 x 299.7 um die, aspect 1.300 | own-checks | 616fe5e |
-| SLVT share of cells | at most 28% | 1.7% placed, 3.9% after the tree and global-route repair | own-checks, route-1 | 1f3a7f9 |
+| Bench on the final netlist | all pass | 24 of 24 items | `signoff run`, route-2 | 50cefc1 |
+| Netlist equal to the synthesized one, crossings, structure | proved, clean | 6 of 6, 9 of 9, 7 of 7 items | `signoff run`, route-2 | 50cefc1 |
+| Setup in every mode, extracted, SS | 28 ps uncertainty, slack at least 0 | -22.4 ps, 35 endpoints (func, bist) | `signoff run`, route-2 (no ECO) | 50cefc1 |
+| Hold in every mode, extracted, FF | 8 ps uncertainty, slack at least 0 | -4.0 ps, 36 endpoints | `signoff run`, route-2 (no ECO) | 50cefc1 |
+| Slew | 320 ps | 43 pins over at SS (worst 427 ps), 3 at FF | `signoff run`, route-2 (no ECO) | 50cefc1 |
+| Port buffers | every port buffered | 91 ports meet logic directly | `signoff run`, route-2 | 50cefc1 |
+| Clocks, constraints, exceptions, SDC, corners, parasitics | clean | all items pass | `signoff run`, route-2 | 50cefc1 |
+| `core_clk` insertion and skew, extracted | 350 ps, 80 ps | 326.4 ps, 71.6 ps at SS; 246.8 ps, 59.9 ps at FF | `make clock-report`, route-2 | 50cefc1 |
+| Utilization | 46% at the floorplan | 46.5% placed, 47.9% final (with macros) | place-4, route-2 | 50cefc1 |
+| Outline | 1.3:1, long side north-south | 230.5 x 299.7 um die, aspect 1.300 | own-checks, route-2 | 50cefc1 |
+| SLVT share of cells | at most 28% | 3.9% final | `scripts/check_cells.py`, route-2 | 50cefc1 |
 | Cells as placed | about 50,000 (ceiling 100,000) | 61,389 placed, 68,789 after the tree and repair (5,679 hold buffers) | scan-1, route-1 | 1f3a7f9 |
-| Static IR drop at 1.25 times power-virus power | 3% (2.4% at simulated power) | estimate 2.50% VDD, 2.86% VSS (vectorless, before the clock tree and routing) | ir-2 | 974908f |
-| DRC, LVS, antenna, routing | clean | not run; detailed route stopped at 121 violations | route-1 | 1f3a7f9 |
+| Static IR drop at 1.25 times power-virus power | 3% (2.4% at simulated power) | 1.86% VDD (11.7 mV), 1.83% VSS (11.5 mV) | `signoff run` ir, route-2 | 50cefc1 |
+| Power, grid, macros, placement | clean | all items pass | `signoff run`, route-2 | 50cefc1 |
+| DRC | clean | 163 markers in 5 rules (M4, M5, M6 width and bends), all on the double-width clock trunk | `signoff run`, route-2 | 50cefc1 |
+| LVS | clean | 1 short (clock trunk net to a signal net on M6) | `signoff run`, route-2 | 50cefc1 |
+| Detailed route | no violations | 108 router markers after 30 passes, all on the 27 trunk nets | route-2 | 4e652a6 |
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model and the Murphi models of the
 ordering rules (model/), the full-size RTL of every unit (rtl/), the self-checking testbench (tb/)
 with all twelve runs passing, the constraints for the `func`, `shift` and `bist` modes
-(constraints/), and the flow through placement on the designed floorplan (flow/), with placed setup
-met at SS in every mode. The scan chains (16 of 788 or 789 `core_clk` flops and one of 45 `apb_clk`
-flops) shift correctly in simulation (run scan-1), and no control output is unknown after reset
-(`make xcheck`). The `core_clk` tree is built by our own script (run cts-3): clock gate copies of at
-most 16 registers, one H-tree from the south pin, and the SRAM clocks at the same depth as their
-read registers. On placement parasitics it meets 350 ps and 80 ps at SS and FF, against 450.6 ps
-and 130.1 ps with the tree builder. Global route has no overflow and meets setup and hold on its
-parasitics. A review of the tree change found one latent fault, now guarded, and five small ones
-(doc/design_review.rst, rows C1 to C6). Each own check has been seen to fail on a bad input
-(runs/own-checks.rst).
+(constraints/), and the flow from synthesis to GDS (flow/). The scan chains (16 of 788 or 789
+`core_clk` flops and one of 45 `apb_clk` flops) shift correctly in simulation (run scan-1), and no
+control output is unknown after reset (`make xcheck`). The `core_clk` tree is built by our own
+script (run cts-3) and meets 350 ps and 80 ps on the extracted final database at SS and FF (run
+route-2). The first whole `signoff run` of the routed design (run route-2, runs/route-2.rst)
+passed function, logic, equivalence, gate simulation on the final netlist, crossings, structure,
+constraints, clocks, power, grid, macros, placement and the IR drop under the power virus
+(1.86% against 3%).
 
-Open:
+RTL freeze: the RTL is frozen as it stands at commit 44fb2a6, the RTL of every run since place-4
+and of the sign-off run route-2. No report of the routed design asked for an RTL change: its misses
+lie in the trunk's routing rule, the skipped ECO and the port buffers. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
-- Detailed routing, the ECO stage, GDS, the hand-off views and a whole `signoff run` have not been
-  done. The one detailed route (run route-1) ran over three hours at 8 threads, with 40.9 GB at
-  its peak, and still had about 120 violations (rectangle-only shapes on M4 and M5) when it had to
-  be stopped. Every sign-off figure above marked "not run" is open, and the clock figures rest on
-  the placement estimate. The scripted ECO stage (`flow/eco.tcl`) and the final-database picture
-  have not yet run on a routed database. On the database after global route the sign-off
-  placement, grid and macro checks pass, the grid fed at the bump points.
-- The first IR estimate (run ir-1) missed the drop limit on both rails, with more than half of the
-  drop below M9. Denser M6 pairs over the macros and wider M8 and M9 straps (run ir-2) bring the
-  estimate within the limit, with 0.7 mV left on VSS at the read registers of channel B. The sign-off
-  IR check is now fed at the bumps (13 VDD and 12 VSS on a 5 by 5 array, four points on each M9
-  strap under a bump), but it has not run: it needs the routed design and the virus activity. Our
-  own vectorless estimate on the database after global route gave a worst drop of 2.2 V, which
-  only cells seen without a supply can give, while the sign-off grid check found every supply pin
-  connected. That difference has not been looked into (runs/route-1.rst).
-- RTL freeze is not declared, since the whole sign-off run that it waits for has not been made. No
-  run so far has asked for an RTL change.
+Open (each failing sign-off item has a row in `signoff/pending`):
+
+- DRC and LVS (run route-2): 163 DRC markers in five rules and one short, all on the clock trunk.
+  Its non-default rule of double width breaks the deck's width rule (no wire of an even multiple
+  of the minimum width) and, where its wires meet default-width vias, the rectangle-only rule;
+  the router's 108 markers after 30 passes all lay on those 27 nets. The rule is now double
+  spacing at the default width (`flow/trunk_rule.tcl`), but that has not been routed: rerouting
+  only the trunk stopped on DRT-1231 (a pin of an untouched net without access point), and a full
+  route from the global-route database ran out of memory beside the sign-off run.
+- Timing (run route-2): the scripted ECO on extracted parasitics (`flow/eco.tcl`) has not been run
+  on a routed database, for want of time for another detailed route, so setup misses by 22.4 ps at
+  SS (35 endpoints), hold by 4.0 ps at FF (36), and 43 pins exceed the 320 ps slew limit.
+- Port buffers: 91 ports meet logic with no buffer between; the flow inserts none yet.
+- Detailed routing takes 2 h 34 min at 12 threads and 43 GB of the machine's 47, its first
+  passes over the whole die, and every rerun of the router (a mend round, the ECO) repeats them.
+  Only one router and nothing large beside it fit in memory.
+- `make signoff` from a clean checkout has not been run end to end: run route-2's database was
+  built stage by stage, with the double-width trunk rule that the committed `flow/cts.tcl` no
+  longer gives, and its ECO stage skipped.
+- Our own vectorless IR estimate on the global-route database gave a worst drop of 2.2 V, which
+  only cells seen without a supply can give, while the sign-off IR check on the routed design found
+  1.86%. That difference has not been looked into (runs/route-1.rst).
 - `make model` has one listed miss: the variant in which `wb_ready` gives credit for a commit at
   the same edge no longer shows the read starvation it showed before the write decode moved, so that
   negative check no longer fails as intended.
