@@ -108,10 +108,11 @@ sink, SRAMs included):
 Against the placement estimate of run cts-3 (305.2 and 62.8 ps at SS) the routed tree is 21 ps
 slower and 9 ps more skewed, inside both limits. ``apb_clk``: 52.0 ps insertion, 2.0 ps skew at SS.
 
-IR drop (sign-off ``ir``, static, power-virus activity, fed at the 136 VDD and 124 VSS bump
-points): worst 11.71 mV (1.86% of 0.63 V) on VDD at the H-tree buffer ``clktree_h_3_0``, and
-11.53 mV on VSS, against 3%. The maps (``scripts/ir_map.py``) are ``route-2-vdd.png`` and
-``route-2-vss.png``; the worst drop lies in the channel between the north macros of banks 2 and 3.
+IR drop (sign-off ``ir``, static, power-virus activity at 172 mW, fed at the 136 VDD and 124 VSS
+bump points): worst 11.7 mV (1.86%, at most 2.4% at simulated power) on VDD at the H-tree buffer
+``clktree_h_3_0``, and 11.5 mV (1.83%) on VSS. The maps (``scripts/ir_map.py``) are
+``route-2-vdd.png`` and ``route-2-vss.png``; the worst drop lies in the channel between the north
+macros of banks 2 and 3.
 
 .. image:: route-2-vdd.png
    :width: 45%
@@ -119,3 +120,59 @@ points): worst 11.71 mV (1.86% of 0.63 V) on VDD at the H-tree buffer ``clktree_
    :width: 45%
 
 The layout picture of the final database is ``route-2.png``.
+
+The sign-off run
+----------------
+
+``signoff run signoff/vesoul_rf.toml -j 12 --record`` took 84 minutes. The timing checks ended
+58 minutes in, and the routing check, which reruns the router's checker tile by tile, was the last
+to end. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vesoul_rf (not signed off): 23 passed; failed: routing, drc, lvs, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, design, structure, bench (16 of 16), coverage, equivalence (6 of 6), placement,
+mutants, rtl, gate simulation of the final netlist (24 of 24), power (172 mW in the virus at SS),
+crossings, grid, macros, parasitics, corners, IR, exceptions, clocks (24 of 24), constrained, sdc
+and goals. The kit has no antenna rules. The figures went to ``runs/signoff.csv``.
+
+Failed, by class (each now a row in ``signoff/pending``):
+
+.. code-block:: text
+
+   routing     rules/Rect_Only/M2 3, M4 48, M5 54; Metal_Spacing M4 1, M6 1; Short M6 1;
+               shorts: clktree_h_3_3_net to net8671 on M6 at 184.062 257.168 um
+   drc         M4.W.3 102, M5.W.3 31, M6.W.3 4 (width an even multiple of the minimum);
+               M4.AUX.3 16, M5.AUX.3 10 (bent shapes); 144 of the die's 720 windows sampled
+   lvs         1 short: clktree_h_3_3_net to net8671
+   slack       setup/func/SS and setup/bist/SS -22.4 ps, 35 of 28,708 endpoints, 316 ps in all;
+               hold/func/FF, hold/shift/FF, hold/bist/FF -4.0 ps, 36 of 28,702, 51 ps in all
+   electrical  slew in every mode: 43 pins over 320 ps at SS (worst 427 ps), 3 at FF (321 ps);
+               port_buffers: 91 ports meet logic with no buffer between
+
+Every routing, DRC and LVS failure lies on the trunk nets and their double-width rule, which the
+deck forbids outright (no wire of an even multiple of the minimum width on M4 to M6), so the rule
+change is needed whatever the router does. Worst paths:
+
+.. code-block:: text
+
+   setup, func, SS: u_bank3.read_hi[93] (SRAM read register) -> 2 AND, AO22, AO221, OR4,
+          3 buffers, OAI21, AOI21 -> u_bank3.fail_hi (BIST compare), slack -22.4 ps,
+          clock 339.6 ps at the launch
+   hold, func, FF:  u_wb_buffer.stage_data_q[213] -> u_wb_buffer.g_slot[4].data_q[213],
+          slack -4.0 ps
+
+Own checks on the final database: ``scripts/check_cells.py`` passes (SLVT 3.9%, utilization
+47.9% with the macros, die 230.47 x 299.70 um, aspect 1.3004); ``scripts/check_floorplan.py``
+passes on it; the scan shift simulation of the final netlist passes on all 17 chains once the
+models of the x2 and x4 clock gates were added (it stopped at compile without them, commit
+9610cc9).
+
+What follows
+------------
+
+Route the whole design again with the double-spacing trunk, from a flow run of the committed
+scripts, with nothing else on the machine; run the scripted ECO on that database for the setup,
+hold and slew misses, with port buffers added at the floorplan; then sign off again.

@@ -12,8 +12,8 @@ in ASAP7 at 1.06 GHz (943 ps).
 
 Figures come from the runs named, on the commit given. Nothing is signed off. The design has been
 routed to GDS once (run route-2) and `signoff run` has run whole on it, in every mode and corner,
-with the verdict SIGNOFF FAIL: timing, electrical, DRC and LVS items fail, and every one of them
-now stands in `signoff/pending` (see Status).
+with the verdict SIGNOFF FAIL (23 checks passed; routing, DRC, LVS, slack and electrical failed).
+Every failing item now stands in `signoff/pending` with its figure (see Status).
 
 <img src="runs/route-2.png" width="300" alt="Routed Vesoul-RF, run route-2">
 
@@ -44,7 +44,7 @@ The picture is the final database of run route-2.
 | Power, grid, macros, placement | clean | all items pass | `signoff run`, route-2 | 50cefc1 |
 | DRC | clean | 163 markers in 5 rules (M4, M5, M6 width and bends), all on the double-width clock trunk | `signoff run`, route-2 | 50cefc1 |
 | LVS | clean | 1 short (clock trunk net to a signal net on M6) | `signoff run`, route-2 | 50cefc1 |
-| Detailed route | no violations | 108 router markers after 30 passes, all on the 27 trunk nets | route-2 | 4e652a6 |
+| Detailed route and sign-off routing check | no violations | 108 router markers after 30 passes, all on the 27 trunk nets; the sign-off routing check finds the same 108 | route-2 | 4e652a6 |
 
 ## Status
 
@@ -67,7 +67,8 @@ reason from a report, a review or a failing test, written in its commit.
 
 Open (each failing sign-off item has a row in `signoff/pending`):
 
-- DRC and LVS (run route-2): 163 DRC markers in five rules and one short, all on the clock trunk.
+- Routing, DRC and LVS (run route-2): 108 routing markers, 163 DRC markers in five rules and one
+  short, all on the clock trunk.
   Its non-default rule of double width breaks the deck's width rule (no wire of an even multiple
   of the minimum width) and, where its wires meet default-width vias, the rectangle-only rule;
   the router's 108 markers after 30 passes all lay on those 27 nets. The rule is now double
