@@ -8,7 +8,7 @@ swizzle rule. Rows D1 to D5 come from the review of a later change to the archit
 placement (run place-1) missed setup on the ``wb_*`` inputs, so a write's holds are now decoded in
 the cycle after its acceptance from registered state instead of from the pins. Rows C1 to C6 come
 from the review of the clock tree built by our own scripts in place of the tree builder's (run
-cts-3). Coverage that has not yet run is marked planned.
+cts-3), and row C7 from the first routed sign-off run (run route-2). Coverage that has not yet run is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +254,12 @@ cts-3). Coverage that has not yet run is marked planned.
      - The checks were run on the second tree after global route.
      - ``signoff run --only equiv,crossings,structure`` on run route-1's database (6 of 6, 9 of 9,
        7 of 7)
+   * - C7
+     - The clock plan gave the trunk and the first three H-tree levels a non-default rule of double
+       width. The deck forbids a wire of an even multiple of the minimum width on M4 to M6, and
+       where such a wire met a default-width via or pin the shape was not a rectangle: 108 router
+       markers, 163 DRC markers and one short, all on those 27 nets.
+     - major
+     - The rule is double spacing at the default width (``flow/trunk_rule.tcl``).
+     - Run route-2 showed the fault (``signoff run``: routing, drc, lvs). The new rule is planned:
+       it has not been routed yet.
