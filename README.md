@@ -115,9 +115,8 @@ tree on used 8, and a stage repeats exactly only at the same count.
 The test command is `make ci`. It runs the lock, design, bench, coverage and mutants checks of
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It took
-22 minutes in a clean clone with an empty HOME on this machine at commit b60c6c9 (5 passed, 0
-failed), over the 20 minutes aimed at, mostly global placement. Later commits change only the README.
+database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It took 20 minutes in a clean clone with an empty HOME on this machine at commit 80955ad (5
+passed, 0 failed), mostly global placement. Later commits change only the README.
 
 | Command | What it does |
 |---|---|
@@ -134,6 +133,11 @@ failed), over the 20 minutes aimed at, mostly global placement. Later commits ch
 | `make scan-sim` | shift through all 17 scan chains of the placed netlist (outside CI, about 3 minutes) |
 | `make model` | cycle-model figures and the Murphi runs (about 8 minutes, outside CI) |
 | `make model-trace` | replays a bench trace through the function model |
+
+Detailed routing stops after `DROUTE_END_ITER` passes (default 30) and then routes the nets named
+in its markers again in up to `ROUTE_MEND_ROUNDS` rounds (default 3); `flow/route_resume.tcl`
+restarts that from the router's saved database. Each rerun of the router repeats its first passes
+over the whole die (about an hour at 12 threads), and one router run needs up to 43 GB.
 
 `build/` is a working folder; make it a link to a cache folder if you like. Each flow stage is
 redone when the content of its inputs changes.
