@@ -115,8 +115,9 @@ tree on used 8, and a stage repeats exactly only at the same count.
 The test command is `make ci`. It runs the lock, design, bench, coverage and mutants checks of
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It took 20 minutes in a clean clone with an empty HOME on this machine at commit 80955ad (5
-passed, 0 failed), mostly global placement. Later commits change only the README.
+database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
+took 20 minutes in a clean clone with an empty HOME on this machine at commit 80955ad (5 passed, 0
+failed), mostly global placement. Later commits change only the README.
 
 | Command | What it does |
 |---|---|
