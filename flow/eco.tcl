@@ -83,7 +83,7 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 }
 source [file join [file dirname [info script]] route_mend.tcl]
 set drc_report $build/reports/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+route_unrouted $drc_report $end_iter
 puts "eco: detailed route violations [marker_count $drc_report]"
 set violations [mend_routes $drc_report 3 $end_iter $build/6_eco_mend.odb]
 puts "eco: $violations violations left"

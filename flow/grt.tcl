@@ -124,9 +124,12 @@ puts "after global route: setup [format %.1f [sta::worst_slack -max]] ps, hold [
 # Placement estimates miss the detours around the macros, so setup and hold are repaired again
 # here, with the router updating only the nets that changed.
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Margins cover what detailed routing and extraction take back: run route-2 lost 22 ps of setup
+# and 14 ps of hold from this stage to sign-off (-22.4 and -4.0 ps after a repair to 0 and 10 ps),
+# and its slew at SS rose past the limit on scan and test-enable nets (427 ps against 320).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin 20 -verbose
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion

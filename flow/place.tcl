@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] timing.tcl]
 
 # The platform bars these cells for pin access, and flops and clock gates keep their size.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# port buffers
+# Every input and output port gets a buffer of its own beside its pin, so that the block's port
+# load and drive are one known cell, as chip integration expects. This comes after scan stitching
+# (flow/gpl.tcl), which joins the scan ports, and the tree builder buffers the clock ports.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 report_design_area
 

@@ -26,6 +26,41 @@ proc marker_count {report} {
   return [regexp -all -line {^\s*violation type} [exec cat $report]]
 }
 
+# Detailed route of whatever has no wires, with the others kept. On a routed database the router
+# can stop with DRT-1231 (a pin without access point) on a net that was not touched; that net then
+# loses its wires too and the router runs again, at most four times. Any other error, or a fifth
+# DRT-1231, stops the stage.
+proc route_unrouted {report end_iter} {
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    # The router's messages are copied to a string as well, since the error itself carries only
+    # the message number.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$try > 4 || ![regexp {DRT-1231} $message]} {
+      error "detailed route: $message"
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "detailed route: DRT-1231 without a pin name"
+    }
+    # The database keeps the escapes of bus bits in instance names, as the message prints them.
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route: DRT-1231 on $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "detailed route: DRT-1231 on $pin, net [$net getName] loses its wires, try [expr {$try + 1}]"
+  }
+}
+
 # Every net named in a marker loses its wires and the router runs again with the others kept,
 # for at most the given rounds; a round that does not lower the count ends the mending. Each
 # round keeps its input markers as NAME_ROUND.rpt and its database as SAVE. Returns the
@@ -49,7 +84,7 @@ proc mend_routes {report rounds end_iter save} {
       break
     }
     file rename -force $report "[file rootname $report]_$round.rpt"
-    detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1
+    route_unrouted $report $end_iter
     set before $violations
     set violations [marker_count $report]
     puts "mend round $round: $ripped nets routed again, violations $before -> $violations"

@@ -6,6 +6,8 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 FINAL_DB = $(FLOW_RESULTS)/final.odb
 SIGNOFF_OUT = $(BUILD)/signoff/vesoul_rf
 SIGNOFF_STEPS_DIR = $(BUILD)/signoff/steps
+# extra arguments of the signoff command, such as -j 12 --record
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = build signoff clock-report scan-sim xcheck check-floorplan check-cells
 
 .PHONY: check-cells
@@ -27,7 +29,7 @@ endef
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
 	$(call signoff_step,build,$(MAKE) --no-print-directory gds views)
-	$(call signoff_step,signoff,signoff run $(CONFIG) --out $(SIGNOFF_OUT))
+	$(call signoff_step,signoff,signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
 	$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report \
 		-o $(FLOW_BUILD)/5_cts.odb -o $(FINAL_DB))
 	$(call signoff_step,scan-sim,SCAN_NETLIST=$(FLOW_RESULTS)/vesoul_rf.v \
