@@ -125,11 +125,15 @@ puts "after global route: setup [format %.1f [sta::worst_slack -max]] ps, hold [
 # here, with the router updating only the nets that changed.
 global_route -start_incremental
 # Margins cover what detailed routing and extraction take back: run route-2 lost 22 ps of setup
-# and 14 ps of hold from this stage to sign-off (-22.4 and -4.0 ps after a repair to 0 and 10 ps),
-# and its slew at SS rose past the limit on scan and test-enable nets (427 ps against 320).
+# from this stage to sign-off (-22.4 ps after a repair to 0 ps), and its slew at SS rose past the
+# limit on scan and test-enable nets (427 ps against 320). Hold keeps the tree stage's margin of
+# 10 ps: that repair leaves thousands of endpoints just above 10 ps, and a margin of 20 here found
+# 11,260 endpoints to repair and added about 50 buffers a minute (run route-3, stopped after 1,100
+# iterations). The few endpoints that routing takes below zero (route-2: 36 at -4.0 ps) are left to
+# the ECO stage on extracted parasitics.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 400 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion
