@@ -49,9 +49,25 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Cells that the repair left as they were are locked while the new and resized ones are
+# legalized, so that legalization moves no routed cell and rips up no more wires than it must.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 global_connect
 
 # Nets of every added, resized or moved cell lose their wires.
