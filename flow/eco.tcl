@@ -1,5 +1,6 @@
 # Timing ECO on the routed database: repair on extracted parasitics, reroute what changed
 #
+# flow/eco_extract.tcl writes the parasitics first.
 # Slew, load, setup and hold are repaired at both corners on parasitics extracted from the
 # routed wires. Only the cells that the repair adds, resizes or moves, and their nets, lose their
 # wires and are routed again. With nothing to repair the database passes through unchanged.
@@ -13,11 +14,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# parasitics, extracted from the same database in a session of its own (flow/eco_extract.tcl),
+# since extraction drops the router's patches from the wires in memory
 set spef $build/reports/6_eco_before.spef
-write_spef $spef
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

@@ -68,9 +68,10 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 
 # timing ECO on extracted parasitics
 $(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco.tcl flow/route_mend.tcl flow/corners.tcl,)
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/route_mend.tcl flow/corners.tcl,)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/stamps/6_eco
+	$(call backend_stage,flow/eco_extract.tcl,6_eco_extract)
 	$(call backend_stage,flow/eco.tcl,6_eco)
 
 # final database, netlist and parasitics
