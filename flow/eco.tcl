@@ -31,6 +31,13 @@ proc timing_line {label} {
 }
 timing_line "routed"
 
+# ECO=none passes the routed database through unrepaired, with its timing reported above.
+if {[info exists ::env(ECO)] && $::env(ECO) eq "none"} {
+  puts "eco: ECO=none, nothing repaired"
+  write_db $build/6_eco.odb
+  exit
+}
+
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$failing == 0} {

@@ -3,6 +3,8 @@ BUILD ?= build
 THREADS ?= 4
 # detailed-route pass limit (flow/route.tcl)
 DROUTE_END_ITER ?= 30
+# timing ECO on the routed database (flow/eco.tcl): repair, or none to pass the database through
+ECO ?= repair
 
 ORFS_FLOW ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(ORFS_FLOW)/platforms/asap7
@@ -37,7 +39,8 @@ BACKEND_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	VIEW_SDC=$(abspath $(VIEW_SDC)) \
 	THREADS=$(THREADS) \
-	DROUTE_END_ITER=$(DROUTE_END_ITER)
+	DROUTE_END_ITER=$(DROUTE_END_ITER) \
+	ECO=$(ECO)
 
 define backend_stage
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -68,7 +71,7 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 
 # timing ECO on extracted parasitics
 $(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/route_mend.tcl flow/corners.tcl,)
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/route_mend.tcl flow/corners.tcl,$(ECO))
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/stamps/6_eco
 	$(call backend_stage,flow/eco_extract.tcl,6_eco_extract)
