@@ -261,5 +261,6 @@ cts-3), and row C7 from the first routed sign-off run (run route-2). Coverage th
        markers, 163 DRC markers and one short, all on those 27 nets.
      - major
      - The rule is double spacing at the default width (``flow/trunk_rule.tcl``).
-     - Run route-2 showed the fault (``signoff run``: routing, drc, lvs). The new rule is planned:
-       it has not been routed yet.
+     - Run route-2 showed the fault (``signoff run``: routing, drc, lvs). Run route-3 routed the
+       whole design with the new rule: no router marker after 7 passes, and sign-off's routing,
+       DRC and LVS checks passed.

@@ -147,3 +147,14 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 108 router markers; sign-off 163 DRC markers, 1 short
      - 10,183 (standard cells with taps)
      - `route-2 <route-2.rst>`_
+   * - route-3
+     - 44fb2a6
+     - rebuilt from global placement; detailed route (7 passes), final, GDS, views, whole sign-off
+       run (SIGNOFF OPEN); ECO not routed
+     - 2.2
+     - 0
+     - -5.4 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 10,198 (standard cells with taps)
+     - `route-3 <route-3.rst>`_
