@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] corners.tcl]
 file mkdir $build/reports
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # parasitics, extracted from the same database in a session of its own (flow/eco_extract.tcl),

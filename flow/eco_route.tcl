@@ -6,7 +6,7 @@
 # in the log and fail sign-off's routing check.
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set end_iter 64
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iter $::env(DROUTE_END_ITER)

@@ -13,8 +13,12 @@ set dbu [$tech getDbUnitsPerMicron]
 file mkdir $build/reports
 
 # layers
-# Signals stay on M2 to M7, and clocks start at the platform's M4.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals stay on M2 to M7. The clock layer range binds only the clock nets that drive no register
+# or macro (the global router's non-leaf clock nets): the trunk, the H-tree's levels, the clock
+# ports' nets and the apb_clk root, 39 nets. They take M5 to M7, as the architecture plans the
+# trunk; the leaf nets keep M2 to M7. The floorplan's M4-M7 is raised here, from this stage on
+# (run route-3 left the trunk on M4 and M5 with the platform's M4).
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # M2 carries the cell pins' access and the M2 rails, and M3 most of the local escapes, so they
 # keep half and a third of their tracks free for the detailed router. Above them the platform's

@@ -22,6 +22,20 @@ foreach net [$block getNets] {
   }
 }
 report_wire_length -net $trunk -detailed_route -verbose -file $build/reports/6_clock_trunk.rpt
+# share of the trunk's wire on M5 to M7 (the rest is pin access and vias' landings)
+set low 0.0
+set high 0.0
+foreach line [split [exec cat $build/reports/6_clock_trunk.rpt] "\n"] {
+  if {![string match "drt:*" $line]} continue
+  set f [regexp -all -inline {\S+} $line]
+  if {[llength $f] != 15} {
+    error "clock trunk report: unparsed line: $line"
+  }
+  set low [expr {$low + [lindex $f 5] + [lindex $f 6] + [lindex $f 7] + [lindex $f 8]}]
+  set high [expr {$high + [lindex $f 9] + [lindex $f 10] + [lindex $f 11]}]
+}
+puts [format "clock trunk: %d nets, %.1f um on M5 to M7, %.1f um on M1 to M4 (%.1f%%)" \
+  [llength $trunk] $high $low [expr {100.0 * $low / max(1e-9, $low + $high)}]]
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.

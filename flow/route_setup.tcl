@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set block [ord::get_db_block]
 file mkdir $build/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # The pass limit keeps a run that stops converging from taking the day; whatever is left is
 # written to the marker file and mended in flow/route_finish.tcl.
