@@ -412,9 +412,9 @@ A write is accepted at an edge where ``wb_valid`` and ``wb_ready`` are both high
 from a register and is gated like ``req_ready``. Apart from that gating, ``wb_ready`` in the cycle
 after edge *e* is high exactly when every bank's write queue (two entries each) holds at most one
 write after edge *e*. The count includes the write accepted at *e*, even when its half mask is all
-zero, and gives no credit for a write that commits at *e*. An all-zero write therefore takes its
-place in its queue for one cycle and can lower ``wb_ready`` for that cycle, although it never
-reaches the bank. ``wb_ready`` does not depend on the bank of the offered write. The writeback
+zero, and gives no credit for a write that will commit at the next edge, *e* + 1. An all-zero
+write therefore takes its place in its queue for one cycle and can lower ``wb_ready`` for that
+cycle, although it never reaches the bank. ``wb_ready`` does not depend on the bank of the offered write. The writeback
 arbiter may change or withdraw a write that has not been accepted.
 
 For example, with bank 2's queue empty, writes to bank 2 accepted at edges 10 and 11 leave two

@@ -126,5 +126,7 @@ model-trace:
 	  echo "MODEL CHECK did not catch a corrupted set"; exit 1; fi
 	@if $(PYTHON) tests/model_check.py --bench $(MODEL_DIR)/bench/vesoul_rf_bench --seed 1 --corrupt-edge 100; then \
 	  echo "MODEL CHECK did not catch a set one edge late"; exit 1; fi
+	@$(PYTHON) tests/model_check.py --bench $(MODEL_DIR)/bench/vesoul_rf_bench --seed 1 --corrupt-ready 100; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "MODEL CHECK did not catch a wrong wb_ready (exit $$status)"; exit 1; fi
 	@if $(PYTHON) tests/model_check.py --bench $(MODEL_DIR)/bench/vesoul_rf_bench --seed 1 --write-decode pins; then \
 	  echo "MODEL CHECK did not catch the write decode of the earlier RTL"; exit 1; fi

@@ -8,13 +8,17 @@ Usage:
 
 Every epoch is also replayed edge by edge through the cycle model, with the trace's requests and
 writes offered at the edges the bench had them accepted. Each acceptance must find the model's
-ready high, and each set must leave at the edge the model predicts.
+ready high, and each set must leave at the edge the model predicts. The bench's TRACE Y lines give
+wb_ready and req_ready as sampled for every edge outside a core reset, and both must equal the
+model's ready registers at that edge. A trace from the bench (one with a BENCH line) must have
+them. The model's own traces have none, so their readies are not compared.
 
 --corrupt-output N flips bit 0 of operand 0 in the Nth O line (1 = first, -1 = last), in the
 first lane whose expected value is fully known there (or in a later O line if it has none), to
 show that the check fails on a bad trace. --corrupt-edge N moves the Nth O line one edge later.
+--corrupt-ready N flips wb_ready in the Nth Y line.
 --write-decode picks the model's write hold decode ('pins' is the earlier RTL).
-Exit status: 0 when every set matches, 1 on a mismatch, 2 when the trace cannot be produced or parsed.
+Exit status: 0 when every set and ready matches, 1 on a mismatch, 2 when the trace cannot be produced or parsed.
 """
 
 import argparse
@@ -30,14 +34,14 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 
 import vesoul_rf_model as model  # noqa: E402
 
-FIELDS = {'R': 8, 'W': 5, 'O': 6}
+FIELDS = {'R': 8, 'W': 5, 'O': 6, 'Y': 3}
 
 
 class TraceError(Exception):
     pass
 
 
-def parse(lines):
+def parse(lines, ready_required=False):
     events = []
     for number, line in enumerate(lines, 1):
         line = line.strip()
@@ -51,15 +55,21 @@ def parse(lines):
             values = [int(word, 16) for word in words[3:]]
         except ValueError:
             raise TraceError('line %d: bad number: %s' % (number, line[:120]))
+        if words[1] == 'Y' and max(values) > 1:
+            raise TraceError('line %d: ready is not 0 or 1: %s' % (number, line[:120]))
         events.append((words[1], edge, values, number))
     if not any(kind == 'O' for kind, _, _, _ in events):
         raise TraceError('no TRACE O line in the trace')
+    if ready_required and not any(kind == 'Y' for kind, _, _, _ in events):
+        raise TraceError('no TRACE Y line in a trace from the bench')
     return events
 
 
-def corrupt_target(events, which):
-    outputs = [event[3] for event in events if event[0] == 'O']
-    return outputs[which - 1 if which > 0 else which]
+def corrupt_target(events, which, kind='O'):
+    lines = [event[3] for event in events if event[0] == kind]
+    if not -len(lines) <= which <= len(lines):
+        raise TraceError('no TRACE %s line %d to corrupt, the trace has %d' % (kind, which, len(lines)))
+    return lines[which - 1 if which > 0 else which]
 
 
 def split_epochs(events):
@@ -84,12 +94,14 @@ def check(events, limit=10, corrupt_line=None):
     epochs = split_epochs(events)
 
     # edge order, requests before writes, outputs after both
-    order = {'R': 0, 'W': 1, 'O': 2}
+    order = {'R': 0, 'W': 1, 'O': 2, 'Y': 3}
     for epoch_number, epoch in enumerate(epochs):
         pending = deque()
         writes = []
         confirmed = {}
         for kind, edge, values, number in sorted(epoch, key=lambda event: (event[1], order[event[0]], event[3])):
+            if kind == 'Y':
+                continue
             if kind == 'R':
                 warp, src0, src1, src2, swizzle, lane_mask, tag = values
                 if warp >= model.WARPS or max(src0, src1, src2) >= model.REGISTERS:
@@ -166,13 +178,21 @@ def replay(events, write_decode='registered', entries=2, limit=10):
     errors = []
     epochs = split_epochs(events)
     compared = 0
+    ready_compared = 0
+    ready_differences = {'wb_ready': 0, 'req_ready': 0}
+    ready_traced = any(event[0] == 'Y' for event in events)
     for epoch_number, epoch in enumerate(epochs):
         final = epoch_number + 1 == len(epochs)
         requests = {}
         writes = {}
         outputs = []
+        readies = {}
         for kind, edge, values, number in epoch:
-            if kind == 'R':
+            if kind == 'Y':
+                if edge in readies:
+                    errors.append('line %d: two ready lines at edge %d' % (number, edge))
+                readies[edge] = (values[0], values[1], number)
+            elif kind == 'R':
                 if edge in requests:
                     errors.append('line %d: two requests at edge %d' % (number, edge))
                 warp, src0, src1, src2, swizzle, lane_mask, tag = values
@@ -184,6 +204,20 @@ def replay(events, write_decode='registered', entries=2, limit=10):
                 writes[edge] = ((warp, register, data, half_mask), number)
             else:
                 outputs.append((edge, values[0], number))
+
+        # Ready lines run from edge 1 to the epoch's last edge, so a gap is a fault of the trace.
+        if ready_traced and not readies:
+            errors.append('epoch %d: no ready line' % (epoch_number + 1))
+        if readies:
+            missing = [edge for edge in range(1, max(readies) + 1) if edge not in readies]
+            missing += [edge for edge in sorted(set(requests) | set(writes)) if edge > max(readies)]
+            if missing:
+                errors.append('epoch %d: no ready line at %d edges, the first at edge %d' % (
+                    epoch_number + 1, len(missing), missing[0]))
+            for edge, (wb_ready, req_ready, number) in sorted(readies.items()):
+                if (edge in writes and not wb_ready) or (edge in requests and not req_ready):
+                    errors.append('line %d: a transfer accepted at edge %d with its ready low in the trace' % (number, edge))
+
         pipeline = model.Pipeline(entries, write_decode=write_decode)
         last = max(event[1] for event in epoch)
         edge = 0
@@ -191,6 +225,18 @@ def replay(events, write_decode='registered', entries=2, limit=10):
             edge += 1
             offer_request, request_line = requests.get(edge, (None, None))
             offer_write, write_line = writes.get(edge, (None, None))
+
+            # readies as registered for this edge, before the model steps through it
+            if edge in readies:
+                wb_ready, req_ready, number = readies[edge]
+                ready_compared += 1
+                for name, observed, predicted in (('wb_ready', wb_ready, pipeline.wb_ready),
+                                                  ('req_ready', req_ready, pipeline.req_ready)):
+                    if observed != int(predicted):
+                        ready_differences[name] += 1
+                        errors.append('line %d: %s %d at edge %d, the model gives %d' % (
+                            number, name, observed, edge, int(predicted)))
+
             if offer_request is not None and not pipeline.req_ready:
                 errors.append('line %d: request accepted at edge %d with the model\'s req_ready low' % (request_line, edge))
                 pipeline.req_ready = True
@@ -214,6 +260,11 @@ def replay(events, write_decode='registered', entries=2, limit=10):
     if len(errors) > limit:
         print('TIMING ... %d more' % (len(errors) - limit))
     print('timing (write decode %s): %d sets compared edge for edge, %d differences' % (write_decode, compared, len(errors)))
+    if ready_compared:
+        print('readies: %d edges compared, %d wb_ready and %d req_ready differences' % (
+            ready_compared, ready_differences['wb_ready'], ready_differences['req_ready']))
+    else:
+        print('readies: no TRACE Y line, not compared')
     return not errors
 
 
@@ -291,6 +342,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--corrupt-output', type=int, default=0, metavar='N')
     parser.add_argument('--corrupt-edge', type=int, default=0, metavar='N')
+    parser.add_argument('--corrupt-ready', type=int, default=0, metavar='N')
     parser.add_argument('--write-decode', choices=['registered', 'pins'], default='registered')
     arguments = parser.parse_args()
 
@@ -309,13 +361,19 @@ def main():
             else:
                 binary, design = build_bench()
             lines = run_bench(binary, arguments.seed, design)
-        events = parse(lines)
+        from_bench = any(line.startswith('BENCH ') for line in lines)
+        events = parse(lines, ready_required=from_bench)
         corrupt_line = corrupt_target(events, arguments.corrupt_output) if arguments.corrupt_output else None
         if arguments.corrupt_edge:
             target = corrupt_target(events, arguments.corrupt_edge)
             events = [(kind, edge + 1 if number == target else edge, values, number)
                       for kind, edge, values, number in events]
             print('moved trace line %d one edge later' % target)
+        if arguments.corrupt_ready:
+            target = corrupt_target(events, arguments.corrupt_ready, 'Y')
+            events = [(kind, edge, [values[0] ^ 1, values[1]] if number == target else values, number)
+                      for kind, edge, values, number in events]
+            print('flipped wb_ready in trace line %d' % target)
     except (TraceError, OSError) as error:
         print('MODEL CHECK ERROR: %s' % error)
         return 2
