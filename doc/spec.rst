@@ -282,11 +282,15 @@ write queue, are stored once. This loses nothing.
 Two of these are choices the RTL had to make. ``wb_ready`` is high only when no queue will be full
 after the edge, with no credit for a commit at that edge. Before the decode cycle was added, a
 ``wb_ready`` with that credit let partial writes keep one queue full and win priority 2 forever,
-which starved the reads. With the decode cycle the focus runs no longer find that starvation within
-40 edges, and the reason has not been traced, so the RTL keeps the stricter ``wb_ready``. A lone write has no age limit: it commits when its bank has a
-cycle that no read wants, or when a read of its row or a second write to its bank arrives. Nothing
-at the ports can see the wait, but it means that a write accepted long before a core reset may still
-be dropped by it.
+which starved the reads. With the decode cycle that credit can no longer starve them. Every run of
+priority 1 and 2 in a bank ends in a commit, and a write accepted at that commit edge is still in
+its decode cycle at the next edge, so the full flag is low there and the oldest read gets the bank.
+The focus model without a depth bound explores every reachable state of the variant (132,532) and
+finds no stall. The run stays in ``make model`` as a listed miss, since it no longer fails as a
+negative check should, and the RTL keeps the stricter ``wb_ready``. A lone write has no age limit:
+it commits when its bank has a cycle that no read wants, or when a read of its row or a second
+write to its bank arrives. Nothing at the ports can see the wait, but it means that a write accepted
+long before a core reset may still be dropped by it.
 
 The pipeline model leaves out traffic of more than seven requests and writes outside the focus runs,
 so a long stream is checked for progress only with the focus registers, and for data only in the
