@@ -37,11 +37,23 @@ report_power
 # macro power
 # The macro models carry a clock-pin figure (about 3 mW) that the solver would add to a fixed
 # instance power, so each macro gets 12 mW less what its model already gives.
+# The macros are picked by their master, since a name pattern also takes the tree's buffer beside
+# each SRAM (clktree_sram_*_u_macro): given 12 mW, one buffer showed a drop of 2.2 V on the
+# global-route database of run route-1.
 set macro_power 0.012
 set scene [sta::cmd_scene]
-foreach macro [get_cells -hierarchical *u_macro] {
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [get_cells [$inst getName]]
   set model_power [lindex [sta::instance_power $macro $scene] 3]
-  set_pdnsim_inst_power -inst [get_full_name $macro] -power [expr {$macro_power - $model_power}]
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_power - $model_power}]
+  incr macros
+}
+if {$macros != 8} {
+  error "IR estimate: $macros macros found, 8 expected"
 }
 
 # bump feed points
