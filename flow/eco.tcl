@@ -8,7 +8,7 @@
 # database passes through unchanged.
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
-read_db $build/6_route.odb
+read_db $build/$::env(ECO_INPUT)
 source [file join [file dirname [info script]] corners.tcl]
 file mkdir $build/reports
 

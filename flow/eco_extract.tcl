@@ -5,7 +5,7 @@
 # violations in its first pass (run route-3).
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
-read_db $build/6_route.odb
+read_db $build/$::env(ECO_INPUT)
 file mkdir $build/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -5,6 +5,8 @@ THREADS ?= 4
 DROUTE_END_ITER ?= 30
 # timing ECO on the routed database (flow/eco.tcl): repair, or none to pass the database through
 ECO ?= repair
+# ECO rounds at most; each round's result is checked by the next (flow/eco_rounds.sh)
+ECO_ROUNDS ?= 4
 
 ORFS_FLOW ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(ORFS_FLOW)/platforms/asap7
@@ -71,17 +73,12 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 
 # timing ECO on extracted parasitics
 $(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.py flow/eco_route.tcl flow/eco_finish.tcl flow/route_mend.tcl flow/corners.tcl,$(ECO))
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.py flow/eco_route.tcl flow/eco_finish.tcl flow/route_mend.tcl flow/corners.tcl,$(ECO) $(ECO_ROUNDS))
 
-# The ECO's nets are routed with every other net held (flow/eco_route.py).
+# Rounds of repair and route, the ECO's nets routed with every other net held (flow/eco_route.py),
+# until a round finds nothing to repair.
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/stamps/6_eco
-	$(call backend_stage,flow/eco_extract.tcl,6_eco_extract)
-	$(call backend_stage,flow/eco.tcl,6_eco)
-	rm -f $(FLOW_BUILD)/6_eco_routed.odb
-	$(BACKEND_ENV) $(OPENROAD) -python -exit flow/eco_route.py > $(FLOW_BUILD)/logs/6_eco_route.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/6_eco_route.log; exit 1; }
-	@grep "^eco route:" $(FLOW_BUILD)/logs/6_eco_route.log
-	$(call backend_stage,flow/eco_finish.tcl,6_eco_finish)
+	$(BACKEND_ENV) ECO_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) bash flow/eco_rounds.sh
 
 # final database, netlist and parasitics
 $(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_eco.odb FORCE

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Timing ECO rounds on the routed database (called by mk/backend.mk for 6_eco.odb)
+#
+# Each round extracts the database, repairs it (flow/eco.tcl), routes the changed nets with the
+# other nets held (flow/eco_route.py) and fills it (flow/eco_finish.tcl). The ECO's route also
+# reroutes the nets beside the changed cells, and in run route-4 one such net, a 132 um port net,
+# came out of it with 350 ps of slew at SS against 320, unseen until sign-off. So every round's
+# result is extracted and checked again by the next round, until a round finds nothing to repair.
+set -euo pipefail
+: "${FLOW_BUILD:?}" "${THREADS:?}" "${ECO_ROUNDS:?}"
+OPENROAD=${OPENROAD:-openroad}
+logs=$FLOW_BUILD/logs
+reports=$FLOW_BUILD/reports
+mkdir -p "$logs" "$reports"
+rm -f "$FLOW_BUILD/6_eco.odb" "$FLOW_BUILD/6_eco_input.odb"
+
+stage() {
+  "$OPENROAD" -no_init -exit -threads "$THREADS" -log "$logs/$2.log" "$1" > /dev/null \
+    || { tail -20 "$logs/$2.log"; exit 1; }
+}
+
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  export ECO_INPUT=6_route.odb
+  if [ "$round" -gt 1 ]; then
+    mv -f "$FLOW_BUILD/6_eco.odb" "$FLOW_BUILD/6_eco_input.odb"
+    ECO_INPUT=6_eco_input.odb
+  fi
+  stage flow/eco_extract.tcl "6_eco_extract_$round"
+  stage flow/eco.tcl "6_eco_$round"
+  grep -h -E '^(routed|eco):' "$logs/6_eco_$round.log" | sed "s/^/eco round $round: /"
+
+  # nothing repaired: the input is the result
+  if [ ! -s "$reports/6_eco_nets.txt" ]; then
+    cp "$FLOW_BUILD/$ECO_INPUT" "$FLOW_BUILD/6_eco.odb"
+    echo "eco round $round: nothing to repair, done"
+    exit 0
+  fi
+  cp "$reports/6_eco_nets.txt" "$reports/6_eco_nets_$round.txt"
+  cp "$reports/6_eco_cells.txt" "$reports/6_eco_cells_$round.txt"
+
+  rm -f "$FLOW_BUILD/6_eco_routed.odb"
+  "$OPENROAD" -python -exit flow/eco_route.py > "$logs/6_eco_route_$round.log" 2>&1 \
+    || { tail -20 "$logs/6_eco_route_$round.log"; exit 1; }
+  grep -h "^eco route:" "$logs/6_eco_route_$round.log" | sed "s/^/round $round: /"
+  cp "$reports/6_eco_near_nets.txt" "$reports/6_eco_near_nets_$round.txt"
+  stage flow/eco_finish.tcl "6_eco_finish_$round"
+done
+echo "eco: $ECO_ROUNDS rounds used; the last round's result was not extracted and checked again"
