@@ -186,6 +186,7 @@ def main():
         return False
 
     held = {}
+    guides = {}
     near = []
     shapes = 0
     for net in block.getNets():
@@ -215,7 +216,13 @@ def main():
             if odb.dbSBox_create(swire, via, x, y, SHAPE_TYPE) is None:
                 fail(f"net {net.getName()}: special via not created")
         # The router reads every net's global-route guides and stops at guides of a net whose
-        # pins it skips, as it does a special net's: a held net keeps none during the run.
+        # pins it skips, as it does a special net's: a held net keeps none during the run. They
+        # are put back on release, since a later ECO round may route the net again from them
+        # (without, the router left 20 such nets unrouted in a second round of run route-4).
+        guides[net.getName()] = [
+            (g.getLayer(), g.getViaLayer(), (g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(),
+             g.getBox().yMax()), g.isCongested(), g.isConnectedToTerm(), g.isJumper())
+            for g in net.getGuides()]
         net.clearGuides()
         net.setSpecial()
         # The router's write-back destroys a special net's regular wires (run route-3's ECO), so
@@ -259,6 +266,12 @@ def main():
         wire.attach(net)
         if net.getWire() is None:
             fail(f"held net {name} lost its wires")
+        for layer, via_layer, box, congested, term, jumper in guides[name]:
+            guide = odb.dbGuide_create(net, layer, via_layer, odb.Rect(*box), congested)
+            if guide is None:
+                fail(f"held net {name}: guide not restored")
+            guide.setIsConnectedToTerm(term)
+            guide.setIsJumper(jumper)
         if digest(*wire_boxes(net)) != before:
             print(f"eco route: held net {name} has changed wires", flush=True)
             changed += 1
