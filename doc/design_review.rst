@@ -8,7 +8,8 @@ swizzle rule. Rows D1 to D5 come from the review of a later change to the archit
 placement (run place-1) missed setup on the ``wb_*`` inputs, so a write's holds are now decoded in
 the cycle after its acceptance from registered state instead of from the pins. Rows C1 to C6 come
 from the review of the clock tree built by our own scripts in place of the tree builder's (run
-cts-3), and row C7 from the first routed sign-off run (run route-2). Coverage that has not yet run is marked planned.
+cts-3), and row C7 from the first routed sign-off run (run route-2). Rows C8 to C10 come from the
+routed runs and their records (run route-4). Coverage that has not yet run is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,24 @@ cts-3), and row C7 from the first routed sign-off run (run route-2). Coverage th
      - Run route-2 showed the fault (``signoff run``: routing, drc, lvs). Run route-3 routed the
        whole design with the new rule: no router marker after 7 passes, and sign-off's routing,
        DRC and LVS checks passed.
+   * - C8
+     - The flow gave every clock net above the leaves M4 to M7, where the clock plan puts the trunk
+       on M5 to M7, and the router left 41.6% of the trunk's wire on M4.
+     - minor
+     - Global route and the later stages give those nets M5 to M7 (``flow/grt.tcl``).
+     - Run route-4: 97.5% of the trunk's wire on M5 and M6, the rest the climb from the buffers'
+       pins.
+   * - C9
+     - The timing ECO reroutes the nets beside its new cells, and was not checked again after its
+       route. One such net left 350 ps of slew at SS against 320, found only by sign-off.
+     - major
+     - The ECO runs in rounds, each extracting and repairing the last one's result, until a round
+       finds nothing to repair (``flow/eco_rounds.sh``).
+     - Run route-4: first sign-off run failed on that pin; the rounds repaired it in the second
+       round, and the third found nothing to repair.
+   * - C10
+     - Our own IR estimate picked the macros by a name pattern that also took the tree's buffer
+       beside each SRAM, which then drew 12 mW and showed a drop of 2.2 V.
+     - minor
+     - The macros are picked by their master.
+     - Estimate on run route-4's global-route database: 2.2 V with the pattern, 13.5 mV after.

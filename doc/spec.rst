@@ -718,6 +718,11 @@ nearest channel, so their branches differ by up to 25 um.
 The trunk and the first three levels run with a non-default rule of double spacing at the default
 width. A double width was tried first and left rectangle-only violations on M2, M4 and M5 where its
 wires met vias and pins of default width (runs route-1 and route-2).
+Every clock net that drives no register or SRAM is routed on M5 to M7: the trunk, the H-tree's
+levels, the clock ports' nets and the ``apb_clk`` root, 39 nets. The global router applies the
+clock layer range to these nets only, so the leaf nets keep M2 to M7. In run route-4 the 27 nets of
+the trunk and the first three levels have 97.5% of their wire on M5 and M6, and the rest is the
+short climb from the buffers' pins.
 
 The leaves of the tree are leaf drivers, each near the registers it drives: copies of the RTL clock
 gates, leaf buffers for the ungated registers and one buffer beside each SRAM's clock pin. The flow
