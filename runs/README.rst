@@ -169,3 +169,15 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 10,199 (standard cells with taps)
      - `eco-1 <eco-1.rst>`_
+   * - route-4
+     - 44fb2a6
+     - built by ``make signoff`` in a clean clone, clock nets above the leaves on M5 to M7;
+       detailed route (6 passes), ECO in three rounds, final, GDS, views, whole sign-off run
+       (SIGNOFF PASS; the first, one-round ECO failed on one slew pin)
+     - 29.0
+     - 0
+     - 6.5 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 10,229 (standard cells with taps)
+     - `route-4 <route-4.rst>`_
