@@ -15,7 +15,7 @@ no input of synthesis, floorplan, grid, placement or the tree had changed in con
 THREADS=12 ECO=repair SIGNOFF_ARGS="-j 12 --record"`` then ran global route, detailed route, the
 ECO, the final database, GDS, views, ``signoff run`` and the own checks. Commits 5d56004, 6c3a2a6
 and b61d721 (the bench's trace of the readies, its model check, documents and the IR estimate
-script, none of them an input of a flow stage) were pulled into the clone while it routed.
+script, none of them an input of a flow stage) were pulled into the clone before its sign-off step.
 
 That sign-off run failed on one slew pin beside the ECO (below). Commits 5dec251 and b10a491 made
 the ECO run in rounds, and ``make gds views THREADS=12 ECO=repair`` rebuilt the ECO and everything
@@ -27,7 +27,7 @@ Clock layers
 
 The global router applies its clock layer range to the clock nets that drive no register or macro:
 the trunk, the H-tree's levels, the clock ports' nets and the ``apb_clk`` root, 39 nets. The flow
-gave them M4 to M7 until now, and the router put run route-3's trunk 41.6% on M4. From global route
+gave them M4 to M7 until now, and the router left 41.6% of run route-3's trunk below M5, nearly all of it on M4. From global route
 on (``flow/grt.tcl``, and the routing and ECO scripts) the range is M5 to M7.
 
 Global route
