@@ -128,8 +128,8 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 25 minutes in a clean clone with an empty HOME on this machine at commit b61d721 (5 passed,
-0 failed), mostly global placement, beside a sign-off run. Later commits change the flow's ECO (which CI does not run), documents and run records.
+took 25 minutes in a clean clone with an empty HOME on this machine at commit a7acec7 (5 passed,
+0 failed), mostly global placement. Later commits change only documents and run records.
 
 | Command | What it does |
 |---|---|
