@@ -214,7 +214,7 @@ moved, and every net whose pin connection changed) and those within 0.5 um of it
 other routed net held as fixed shapes
 (`flow/eco_route.py`): 10.7 minutes and 17.6 GB for 259 nets in run route-4's first round. The ECO
 runs in rounds (`flow/eco_rounds.sh`), each extracting and repairing the last one's result, until
-a round finds nothing to repair or `ECO_ROUNDS` (default 4) are used. Give every make call in one
+a round finds nothing to repair or `ECO_ROUNDS` (default 6) are used. Give every make call in one
 build folder the same `THREADS` and `ECO`, since both are inputs of the stages' stamps and a change
 redoes the stages from there. `scripts/odb_digest.py` compares the content of two
 databases (cells, nets, wires, guides), since their files differ byte for byte between builds.
