@@ -5,16 +5,16 @@ vesoul_rf,bench_sustained_sets_per_cycle,0.9295
 vesoul_rf,bench_virus_end_ns,3049.59
 vesoul_rf,bench_virus_idle_bank_cycles,0
 vesoul_rf,bench_virus_start_ns,228.92
-vesoul_rf,cell_area_um2,10228.9
+vesoul_rf,cell_area_um2,10128
 vesoul_rf,core_area_um2,67932
 vesoul_rf,die_area_um2,69072.5
 vesoul_rf,excepted_endpoints,102
 vesoul_rf,exceptions,14
-vesoul_rf,hold_slack_ns,0.006506
+vesoul_rf,hold_slack_ns,0.005434
 vesoul_rf,max_delays_ns,0.943
 vesoul_rf,period_ns,0.943
-vesoul_rf,power_mw,173.177
-vesoul_rf,setup_slack_ns,0.029046
+vesoul_rf,power_mw,173.256
+vesoul_rf,setup_slack_ns,0.021643
 vesoul_rf,synth_cells,62487
 vesoul_rf,timed_endpoints,90936
-vesoul_rf,wire_length_um,917058
+vesoul_rf,wire_length_um,920589

@@ -81,3 +81,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[rebuilt]]
+committed = "views/vesoul_rf.lef"
+built = "build/handoff/vesoul_rf.lef"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_ss.lib"
+built = "build/handoff/vesoul_rf_ss.lib"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_tt.lib"
+built = "build/handoff/vesoul_rf_tt.lib"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_ff.lib"
+built = "build/handoff/vesoul_rf_ff.lib"
