@@ -228,3 +228,15 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0 router markers after 7 passes; each ECO route 0
      - -
      - `route-7 <route-7.rst>`_
+   * - route-8
+     - 44fb2a6
+     - the closure's one-piece ``make signoff`` at ffa647f from an empty build folder, 12 threads,
+       2 h 27 min: detailed route (7 passes), ECO converged in round 4 (rounds 5 and 6 idle), final,
+       GDS, hand-off views, whole sign-off run (SIGNOFF PASS) and every own check passed
+     - 21.6
+     - 0
+     - 5.4 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 10,338 (standard cells with taps)
+     - `route-8 <route-8.rst>`_
