@@ -13,7 +13,7 @@ routed runs and their records (run route-4). Rows P1 to P3 come from reading the
 output and the flow after run route-4 (run ir-3). Rows H1 to H3 come from reading the Makefile, the
 views script and the constraints against the hand-off that the specification names. Coverage that
 has not yet run is marked planned. Rows E1 and E2 come from the closure's first one-piece run
-(run route-6).
+(run route-6), row E3 from the ECO rounds of run route-7 and row E4 from those of run route-8.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,8 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
      - serious
      - Power and drop are computed at SS, and the limit is held there. The current estimate is redone
        at 0.63 V.
-     - runs ir-1 and ir-2 (estimates at SS with a vectorless stand-in for the virus); the virus-driven analysis at sign-off (planned)
+     - runs ir-1 and ir-2 (estimates at SS with a vectorless stand-in for the virus); the
+       virus-driven analysis at SS in run route-8's sign-off: 1.36% VDD and 1.47% VSS
    * - 10
      - Four macros, two 22 um channels, the 4 um gap and a 40 um east band add to 221 um in a
        220 um core.
@@ -139,13 +140,14 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        away from the array, not in the channels.
      - minor
      - Bump array centered on the die, and straps added only after the first IR map is read.
-     - runs ir-1 and ir-2 (estimates at SS with a vectorless stand-in for the virus); the virus-driven analysis at sign-off (planned)
+     - runs ir-1 and ir-2 (estimates at SS with a vectorless stand-in for the virus); run route-8's
+       sign-off map, whose worst spots lie on SRAM pins
    * - 17
      - With ``scan_en`` held at 1 the flow's timer passes no clock through the ICGs, so shift hold
        between gated branches is never repaired, while sign-off times it.
      - minor
      - The flow's constraints leave ``scan_en`` free, and each sign-off mode sets its case analysis.
-     - shift-mode hold in the first sign-off run (planned)
+     - shift-mode hold in every sign-off run since route-2; run route-8: +5.4 ps at FF
    * - 18
      - The current was estimated at 0.7 V, and the 0.93 sets per cycle fall to about 0.90 at 0.3 writes
        per cycle with one in-order buffer.
@@ -233,14 +235,15 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
      - minor
      - None yet. The skew of 62.8 ps includes it. The specification gives the lengths as drawn and
        says that legalization moves these buffers.
-     - clock report on the final database (planned)
+     - clock report on run route-8's final database: 64.6 ps of skew at SS, 48.5 ps at FF
    * - C3
      - The trunk repeater cannot sit halfway, which is on a south-row macro, and slides to the south
        band's edge, 37.5 um from the trunk buffer, leaving about 109 um of trunk over the macro.
      - minor
      - The script's comment and the specification say where it lands. Whether it helps at all is to
        be judged on extracted parasitics.
-     - clock report on the final database (planned)
+     - clock report on run route-8's final database: 308.8 ps of insertion at SS; the repeater's
+       own gain was not measured
    * - C4
      - A clock gate with no loads stopped the gate copying on an empty list.
      - minor
@@ -300,8 +303,8 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        tree level split into two BUFx12 10.8 um apart (``flow/pdn.tcl``,
        ``flow/clock_tree.tcl``). The power plan in the specification is corrected.
      - Run ir-3: the hot spots with their causes, and the calibrated estimate on the clock-tree
-       database, 8.3 mV VDD and 8.9 mV VSS, both at macro pins. The sign-off of the rebuilt block
-       is planned.
+       database, 8.3 mV VDD and 8.9 mV VSS, both at macro pins. Run route-8's sign-off: 8.57 mV
+       VDD and 9.25 mV VSS, both at SRAM pins, and 6.50 and 5.71 mV at ``clktree_h_3_0``'s spot.
    * - P2
      - The timing ECO repaired only pins over their limit, and left the closest pin at 319.4 ps of
        slew against 320 at SS, where the next reroute beside it could push it over.
@@ -309,7 +312,8 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
      - The ECO repairs slew and load to 5% inside their limits and runs while any pin is closer
        (``flow/eco.tcl``).
      - On run route-4's final database the margin repair buffered 6 nets and left the closest
-       pin 6.4% inside. The routed run with the new ECO is planned.
+       pin 6.4% inside. In run route-8 the closest pin after the ECO is 1.3% inside at FF
+       (315.8 ps against 320), short of the 5% margin (row E4).
    * - P3
      - The outline became a locked goal (die at most 69,100 um2), but the lock had not been copied
        into the project, so ``signoff run --only lock`` failed.
@@ -330,8 +334,8 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        and with the project's own, and fails when any port's slack differs by more than 0.01 ps.
        The project's own constraints still source the helper (listed in the README).
      - ``make handoff`` on run route-4's final database: the three SDCs stand alone and give every
-       port the project SDC's slack at SS within 0.01 ps. The same check on the database that
-       the closure signs off is planned.
+       port the project SDC's slack at SS within 0.01 ps. Run route-8's ``make handoff`` passed
+       the same check on the signed-off database.
    * - H2
      - Views were missing: ``make views`` wrote Liberty at SS and FF and the LEF abstract, with no
        TT Liberty, no hand-off netlist and no SPEF named as a view, and nothing checked that the
@@ -344,8 +348,9 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        database port by port and checks the pin names of LEF, Liberty and netlist.
      - On run route-4's final database ``make view-check`` passes at SS, TT and FF (worst -0.37 ps
        over 659 inputs and 1,604 outputs per corner) and ``make view-check-negative`` fails it on
-       three planted faults. The committed views and their ``[[rebuilt]]`` entries wait for the
-       signed-off database (planned).
+       three planted faults. On run route-8's signed-off database the view check passes at SS, TT
+       and FF; its LEF and Liberty files are committed with ``[[rebuilt]]`` entries, which the
+       release run judges.
    * - H3
      - The memory BIST passed on the final netlist only inside sign-off's gate simulation, and no
        run record showed that simulation for the hand-off.
@@ -354,7 +359,8 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        bit on the routed netlist with SDF delays at SS and FF, and ``make signoff`` runs it.
      - Run bist-1, on run route-4's routed netlist at SS and FF: both starts pass, the stuck bit
        gives ``BIST_STATUS`` 0x2006 and ``test_bist_fail`` 1, and inverted expectations fail all
-       three cases.
+       three cases. Run bist-2, on run route-8's signed-off netlist, inside its ``make signoff``:
+       the same three results at SS and FF.
    * - E1
      - The timing ECO rerouted the nets of the cells whose master or place it changed. Its setup
        repair also swaps input pins, which changes neither, so the swapped nets kept wires that
@@ -365,8 +371,8 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        a pin changed is routed again (``flow/eco.tcl``).
      - Run route-6: two rounds each opened with a swap on the worst path (estimate -19.3 to
        +1.7 ps), and the routed result read -16.9 and -26.6 ps. The sizing-only repair on the
-       third-round database estimated +4.9 ps. In run route-7 no setup miss was left for it after
-       the first round's slew repair, so its routed result is not yet shown.
+       third-round database estimated +4.9 ps. In runs route-7 and route-8 no setup miss was left
+       for it after the first round's slew repair, so its routed result is not yet shown.
    * - E2
      - With M5 pairs every 2.7 um, the router sent a write-row decode net 117 um down the 4 um gap
        between bank 1 and bank 2 on M3 (5.0 kohm, 102.5 ps of wire), and its paths missed setup by
@@ -376,5 +382,27 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        (``flow/grt.tcl``).
      - Run route-7 at global route: no overflow, -37.8 ps before repair against -64.0 ps, +23.3 ps
        after, the net's long run on M5. Routed and extracted after the first ECO round: +21.6 ps
-       with no failing endpoint (route-6: -16.9 ps). Sign-off of a database with the blockage is
-       planned.
+       with no failing endpoint (route-6: -16.9 ps). Run route-8's sign-off, with the blockage:
+       +21.6 ps at SS.
+   * - E3
+     - The ECO's repair times the routed database from the extracted SPEF, so a net that the repair
+       itself creates (the output of a buffer it inserts) has no parasitics and is timed without
+       wire (OpenROAD warns EST-0027). Once routed, such a net can come out just over the slew limit:
+       in run route-7 the buffer of round 2 failed again in round 3 (0.2% over), so each round can
+       leave work for the next, and the last round's repair is never checked by the flow.
+     - minor
+     - No fix at the cause. The ECO runs up to 6 rounds (``ECO_ROUNDS``, was 4) and stops as soon as
+       a round finds nothing to repair; sign-off judges what the last round leaves. A round that
+       ends on an unchecked repair is reported in the ECO log.
+     - Runs route-7 and route-8: rounds of 28, 6 and 2 nets, then none. In run route-8 the fourth
+       round found nothing over a limit, so the ECO converged.
+   * - E4
+     - The ECO's rounds did not stop when a round changed nothing. With every pin inside its limits
+       but one closer than the 5% margin, the margin repair changed no cell and wrote a nets list
+       holding one empty line, and ``flow/eco_rounds.sh`` took that as work. Run route-8 ran three
+       idle rounds (9 minutes) and ended its log on the claim that the last result went unchecked.
+     - minor
+     - Open: the rounds should stop when a round changes no cell. It is a flow change, so it waits
+       for the next one-piece run. Until then the one pin that the repair cannot improve stays
+       1.3% inside its slew limit.
+     - Run route-8's ECO log (rounds 4 to 6).

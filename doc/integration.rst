@@ -8,29 +8,29 @@ both clocks and both resets enter on the south edge. What the block does at its 
 interface description (Vesoul-RF interface), and how it is built is in the specification
 (Vesoul-RF specification). These notes cover what the shader core has to provide and what it gets.
 
-Every measured figure below comes from run route-4, the signed-off database (``signoff run``
-ended SIGNOFF PASS at commit b10a491). The tables name their run, so that a later run can replace
-them. Figures that depend on the SRAMs rest on their abstract, their single typical timing view and
-the specification's 12 mW per macro, so they are estimates.
+Every measured figure below comes from run route-8, the signed-off database (one ``make signoff``
+from an empty build folder at commit ffa647f, which ended SIGNOFF PASS). The tables name their run,
+so that a later run can replace them. Figures that depend on the SRAMs rest on their abstract,
+their single typical timing view and the specification's 12 mW per macro, so they are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Block
-     - Run route-4
+     - Run route-8
    * - Die
      - 230.47 x 299.70 um (aspect 1.300)
    * - Core
      - 228.31 x 297.54 um, 1.08 um inside the die on every side
    * - Cells
-     - 71,694 logic cells and eight ``fakeram7_256x256`` SRAMs
+     - 70,626 logic cells and eight ``fakeram7_256x256`` SRAMs
    * - Utilization
-     - 48.3%, macros included
+     - 48.1%, macros included
    * - Layers
      - signals on M1 to M7, supply straps up to M9
    * - Power on the power virus at SS
-     - 173.2 mW (estimate)
+     - 173.3 mW (estimate)
 
 
 Hand-off views
@@ -59,7 +59,7 @@ generated.
      - Timing models of the functional mode, one per corner. Each is written in a session that loads
        only its own corner, from constraints without the ports' driving cells and loads, so the
        chip's own drivers and loads apply. The arcs are measured from the clock pins and so include
-       the block's clock tree (in the SS model of run route-4 ``opnd_valid`` rises 548 ps after
+       the block's clock tree (in the SS model of run route-8 ``opnd_valid`` rises 553 ps after
        the ``core_clk`` edge at the pin, into 1.44 fF). ``VDD`` and ``VSS`` are ``pg_pin``
        groups at the corner's supply voltage.
    * - ``vesoul_rf.v``
@@ -83,26 +83,26 @@ early and late.
    * - Corner
      - Cell libraries (operating conditions)
      - Main use
-     - Setup slack, run route-4
-     - Hold slack, run route-4
+     - Setup slack, run route-8
+     - Hold slack, run route-8
    * - SS
      - slow process, 0.63 V, 100 C (``PVT_0P63V_100C``)
      - setup, power, IR drop, clock limits
-     - +29.0 ps
-     - +8.8 ps
+     - +21.6 ps
+     - +15.9 ps
    * - TT
      - typical process, 0.70 V, 25 C (``PVT_0P7V_25C``)
      - clock slew
-     - +134.5 ps
-     - +9.7 ps
+     - +122.3 ps
+     - +12.7 ps
    * - FF
      - fast process, 0.77 V, 0 C (``PVT_0P77V_0C``)
      - hold, clock limits
-     - +186.3 ps
-     - +6.5 ps
+     - +177.8 ps
+     - +5.4 ps
 
-The PDK has one set of extraction rules, so run route-4's sign-off timed all three corners with the
-same wire parasitics (154.0 pF of wire capacitance at each), although the slow corner nominally
+The PDK has one set of extraction rules, so run route-8's sign-off timed all three corners with the
+same wire parasitics (156.4 pF of wire capacitance at each), although the slow corner nominally
 takes the largest and the fast corner the smallest.
 
 The SRAM has a typical view only (``tt_1.0_25.0``, 0.7 V and 25 C), and every corner reads that
@@ -114,10 +114,10 @@ The timing models are nominal. OpenROAD's ``write_timing_model`` ignores the SDC
 carry no on-chip variation, and the chip must apply the block's derates itself when it times with
 them. Each output has only the late clock-to-output arc, so for hold at the outputs the chip should
 time the block flat from the netlist and parasitics, or allow for outputs that change earlier than
-the arc. ``make view-check`` compares the models of run route-4 with flat timing of its final
+the arc. ``make view-check`` compares the models of run route-8 with flat timing of its final
 database. Without derates they agree to 0.4 ps at every corner. With the derates flat timing is up
-to 30.3 ps worse than the SS model (setup at ``req_src2[2]``), and ``req_ready`` changes up to
-164.4 ps before its arc at SS, 123.2 ps at TT and 99.5 ps at FF. Every delay in the hand-off SDC is
+to 30.0 ps worse than the SS model (setup at ``req_src2[4]``), and ``req_ready`` changes up to
+188.8 ps before its arc at SS, 141.4 ps at TT and 114.1 ps at FF. Every delay in the hand-off SDC is
 taken at SS, and the SDC's header says how to shift the port delays to time the block at FF.
 
 
@@ -160,49 +160,49 @@ count from. The insertion delay is the latest sink.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Run route-4, final database
+   * - Run route-8, final database
      - SS
      - FF
      - Limit
    * - ``core_clk`` insertion delay
-     - 315.4 ps
-     - 235.6 ps
+     - 308.8 ps
+     - 222.7 ps
      - 350 ps
    * - ``core_clk`` skew over every sink
-     - 67.3 ps
-     - 56.8 ps
+     - 64.6 ps
+     - 48.5 ps
      - 80 ps
    * - ``core_clk`` at the SRAM clock pins
-     - 278.9 to 313.4 ps
-     - 200.5 to 235.6 ps
+     - 269.3 to 306.0 ps
+     - 190.3 to 219.0 ps
      -
    * - ``core_clk`` mean arrival at the port registers
-     - 283.1 ps
-     - 205.4 ps
+     - 280.5 ps
+     - 199.9 ps
      -
    * - Farthest port register from that mean
-     - 30.7 ps
-     - 22.6 ps
+     - 30.0 ps
+     - 21.0 ps
      - 47.2 ps
    * - ``apb_clk`` insertion delay
-     - 52.3 ps
-     - 33.0 ps
+     - 52.4 ps
+     - 33.1 ps
      -
    * - ``apb_clk`` skew
-     - 2.0 ps
-     - 1.4 ps
+     - 1.9 ps
+     - 1.5 ps
      -
    * - ``apb_clk`` mean arrival at the port registers
-     - 51.5 ps
-     - 32.4 ps
+     - 51.7 ps
+     - 32.5 ps
      -
 
 The insertion delays, skews and SRAM figures come from ``make clock-report``, and the mean
 arrivals and the port register spread from the sign-off clock check. At TT the mean arrivals are
-231.3 ps and 39.1 ps. The insertion limit of 350 ps is the specification's, and it exists so that
+227.0 ps and 39.3 ps. The insertion limit of 350 ps is the specification's, and it exists so that
 the scheduler's and the lanes' own trees can match the block. The chip's tree should clock the
-neighbours' port registers at the block's mean arrival, 283.1 ps after the ``core_clk`` pin at SS
-and 205.4 ps at FF. When the chip balances its tree, the block's clock pin is a sink with that
+neighbours' port registers at the block's mean arrival, 280.5 ps after the ``core_clk`` pin at SS
+and 199.9 ps at FF. When the chip balances its tree, the block's clock pin is a sink with that
 latency behind it.
 
 
@@ -270,7 +270,7 @@ that reads them without a clock. ``test_mode`` and ``scan_en`` are static within
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 The outside world is taken to launch and capture at the same instant as the block's own port
-registers, 283.1 ps after the ``core_clk`` pin edge at SS in run route-4. So a scheduler register
+registers, 280.5 ps after the ``core_clk`` pin edge at SS in run route-8. So a scheduler register
 clocked at that instant has 425 ps for its clock-to-output, its logic and its wire to the
 ``req_*`` pins, and it has 425 ps from the ``req_ready`` pin to its own setup. The lanes have
 377 ps from the ``opnd_*`` pins to their setup. With the minimum delay at 0, no neighbour's data may
@@ -281,15 +281,15 @@ the paths into the block and loses it on the paths out of it, and its earliest c
 moves closer to the block's hold edge. A late clock does the reverse. For example, if the chip's
 tree clocks the scheduler 20 ps before the block's mean arrival, the scheduler has 445 ps for the
 request but only 405 ps for ``req_ready``, and its fastest path to the ``req_*`` pins must take at
-least 20 ps. The block has little to give back. In run route-4 its worst setup path of all starts
-at a request pin (``req_src2[2]`` into the request queue's hazard decode, +29.0 ps at SS), and a
-writeback data pin holds by +6.6 ps at FF (``wb_data[192]`` into the staging register). Both
-neighbours must therefore meet their budgets in full.
+least 20 ps. The block has little to give back. In run route-8 its worst setup path of all starts
+at a writeback pin (``wb_valid`` into a write queue's row address, +21.6 ps at SS), and its worst
+hold at SS is at a writeback data pin too (``wb_data[201]`` into the staging register, +15.9 ps).
+Both neighbours must therefore meet their budgets in full.
 
 Pins
 ^^^^
 
-The pin positions below are read from run route-4's final database, in die coordinates with the
+The pin positions below are read from run route-8's final database, in die coordinates with the
 origin at the south-west corner. Inside each group the pins sit 0.096 um apart.
 
 .. list-table::
@@ -399,35 +399,36 @@ four points 4 um apart on every M9 strap of that rail that crosses the bump's 16
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run route-4, power virus at SS (estimates)
+   * - Run route-8, power virus at SS (estimates)
      - VDD
      - VSS
      - Limit
    * - Worst static drop
-     - 11.7 mV (1.85%)
-     - 11.1 mV (1.77%)
+     - 8.57 mV (1.36%)
+     - 9.25 mV (1.47%)
      - 15.1 mV (2.4%)
    * - Worst static drop scaled to 1.25 times the power
-     - 14.6 mV (2.31%)
-     - 13.9 mV (2.21%)
+     - 10.7 mV (1.70%)
+     - 11.6 mV (1.84%)
      - 18.9 mV (3%)
    * - Supply current
-     - 274.9 mA
-     - 274.9 mA
+     - 275.0 mA
+     - 275.0 mA
      -
    * - Current per bump, mean and largest
-     - 21.1 and 29.6 mA
-     - 22.9 and 30.9 mA
+     - 21.2 and 29.7 mA
+     - 22.9 and 30.8 mA
      -
    * - Current per bump at 1.25 times the power, mean and largest
-     - 26.4 and 37.0 mA
-     - 28.6 and 38.6 mA
+     - 26.4 and 37.1 mA
+     - 28.6 and 38.5 mA
      -
 
 The specification's limit is 3% per rail at 1.25 times the power-virus power. Static drop is linear
-in the current, so sign-off holds it as 2.4% at the simulated power. The worst drop on both rails is
-at a clock tree buffer (``clktree_h_3_0``, at x 144.6 and y 187.1). The IR maps are in the run
-record of route-4.
+in the current, so sign-off holds it as 2.4% at the simulated power. Both rails drop most at SRAM
+supply pins, VDD at bank 2's high SRAM (``u_bank2.u_sram_hi.u_macro``, at x 110.2 and y 213.0) and
+VSS at bank 1's high SRAM (``u_bank1.u_sram_hi.u_macro``, at x 73.0 and y 213.0). These spots rest
+on the 12 mW estimate for each macro. The IR maps are in the run record of route-8.
 
 The current of each bump at the power-virus power, in mA:
 
@@ -442,46 +443,46 @@ The current of each bump at the power-virus power, in mA:
      - 165.2
      - 215.2
    * - 249.85
-     - VDD 19.4
-     - VSS 23.6
-     - VDD 29.6
-     - VSS 27.8
-     - VDD 15.4
+     - VDD 19.33
+     - VSS 23.81
+     - VDD 29.67
+     - VSS 28.22
+     - VDD 15.16
    * - 199.85
-     - VSS 26.0
-     - VDD 28.3
-     - VSS 30.9
-     - VDD 22.3
-     - VSS 12.2
+     - VSS 25.92
+     - VDD 28.36
+     - VSS 30.79
+     - VDD 22.41
+     - VSS 11.92
    * - 149.85
-     - VDD 15.7
-     - VSS 20.7
-     - VDD 23.4
-     - VSS 18.0
-     - VDD 9.5
+     - VDD 15.75
+     - VSS 20.65
+     - VDD 23.25
+     - VSS 17.84
+     - VDD 9.57
    * - 99.85
-     - VSS 24.3
-     - VDD 29.5
-     - VSS 27.1
-     - VDD 23.1
-     - VSS 9.9
+     - VSS 24.33
+     - VDD 29.65
+     - VSS 27.24
+     - VDD 23.31
+     - VSS 9.76
    * - 49.85
-     - VDD 18.7
-     - VSS 25.7
-     - VDD 26.9
-     - VSS 28.7
-     - VDD 13.1
+     - VDD 18.68
+     - VSS 25.60
+     - VDD 26.97
+     - VSS 28.93
+     - VDD 12.89
 
-We took these from the sign-off IR solution of run route-4, which gives the current in every
+We took these from the sign-off IR solution of run route-8, which gives the current in every
 resistor of the grid. The feed points of a bump are held at the ideal supply, so the current a bump
 delivers is the sum of the currents in the resistors that leave its feed areas (the 1.8 um squares
-on M9 at its points). The bumps of each rail add up to 274.9 mA, which is the 173.2 mW of the run
+on M9 at its points). The bumps of each rail add up to 275.0 mA, which is the 173.3 mW of the run
 divided by 0.63 V. The bumps of the east column carry the least.
 
 The 3% limit covers only the block, from the bump landing on M9 down to the cells and SRAM pins.
 The drops of the bumps, the package and the board add to it, so they need a budget of their own.
 Where the chip holds one limit for the whole path, the block's share is the specification's 3%, of
-which run route-4 uses 2.31% on VDD and 2.21% on VSS at 1.25 times the power. The analysis is
+which run route-8 uses 1.70% on VDD and 1.84% on VSS at 1.25 times the power. The analysis is
 static. Fast droop from load steps is left to the chip, for example by the adaptive clocking
 described in A Graphics Execution Core in 22nm CMOS Featuring Adaptive Clocking, Selective Boosting
 and State-Retentive Sleep (the adaptive clocking results and Figure 5.7.6).
@@ -492,13 +493,13 @@ Scan
 
 Scan is full scan with 17 chains, stitched after placement. The RTL ties ``scan_out`` low, so the
 chains exist only in the delivered netlist, and test patterns must be generated from it. Every
-scan flop passes its inverted output to the next, so in run route-4 the chains with an odd number
+scan flop passes its inverted output to the next, so in run route-8 the chains with an odd number
 of flops show the inverse of what was shifted in.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains, run route-4
+   * - Chains, run route-8
      - Clock
      - Flops
      - At ``scan_out``
@@ -520,7 +521,7 @@ and both clocks at 10 ns, so a full load takes 789 cycles or 7.89 us. Every cloc
 during shift, because its test enable is ``scan_en``. The tester drives and strobes every pin at
 half the shift period. Capture cycles run with ``scan_en`` at 0, and with ``test_mode`` at 1 that is
 the ``bist`` mode, which is timed at 943 ps. ``make scan-sim`` shifts through every chain of the
-final netlist and passed in run route-4.
+final netlist and passed in run route-8.
 
 
 Memory BIST
