@@ -240,3 +240,14 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 10,338 (standard cells with taps)
      - `route-8 <route-8.rst>`_
+   * - release-1
+     - 44fb2a6
+     - ``signoff run --release`` at 42dc8a1 on run route-8's database, with the committed views
+       judged by ``[[rebuilt]]`` and the figures by ``record`` (SIGNOFF PASS, release 1.0)
+     - 21.6
+     - 0
+     - 5.4 (FF)
+     - -
+     - sign-off DRC, LVS and routing clean
+     - -
+     - `release-1 <release-1.rst>`_
