@@ -520,6 +520,29 @@ cycle, a quarter of them with two sources in one bank, a write every fourth cycl
 quarter of the writes partial, registers random over all warps) the block must deliver at least 0.9
 sets per cycle with two collector entries.
 
+Write completion
+^^^^^^^^^^^^^^^^
+
+A write is in its macro once it commits, and only then does it outlive a core reset. In release 1.0
+a write commits when its bank has a cycle that no read wants, when its queue is full, or when a read
+of its row waits for it, so a write that is alone in its queue under a stream of reads of other rows
+of its bank can wait without bound. Release 1.1 adds an age limit, ``WRITE_AGE_LIMIT`` = 16, which
+gives this bound:
+
+* A write accepted at edge *w* into an empty queue of its bank (no earlier write to that bank still
+  waiting) commits by edge *w* + 19 when no request accepted at or before *w* reads its row, and
+  by edge *w* + 18 when its half mask is all ones.
+* If such requests exist, it commits by edge max(*w* + 19, *p*), where *p* is the cycle in which the
+  set of the last of them is presented.
+* A write that finds one earlier write in its queue fills the queue, so the earlier write takes
+  its bank first. Once it commits at edge *c*, the later write commits by edge *c* + 18 under the
+  same condition on requests.
+
+The bound is seen at the ports through a core reset. A write covered by the first rule, accepted at
+edge *w* with *w* + 19 no later than the edge *R* at which the internal reset rises (see `Core reset
+alone`_), is kept, and a request accepted after the reset returns it. Values at the operand ports
+are the same in both releases, and the age limit changes only latency.
+
 
 Ordering
 --------
@@ -783,8 +806,9 @@ Core reset alone
 Every request accepted at or before edge *R* is dropped and never gives a set. A write accepted at or
 before edge *R* has either taken effect completely or not at all, and a partial write is either fully
 merged or not done. Which one is not specified, so a row with such a write in flight is unknown until
-it is written again. Every other row keeps its contents. The BIST state is cleared, and the handshake
-cases above give the outcome for a run in progress.
+it is written again. In release 1.1 a write that must have committed by edge *R* under the bound of
+`Write completion`_ has taken effect. Every other row keeps its contents. The BIST state is
+cleared, and the handshake cases above give the outcome for a run in progress.
 
 ``opnd_tag`` and ``opnd_lane_mask`` return to 0, and the operand data outputs are undefined until
 each lane's next set. The APB side is not affected. Its registers keep their values and APB

@@ -17,6 +17,11 @@ RTL freeze: the RTL (``rtl/``) is frozen as it stands at commit 44fb2a6, the RTL
 whole sign-off run of the routed design (run route-2). A later change to it needs a reason from a
 report, a review or a failing test, written in its commit.
 
+Releases: release 1.0 is the RTL in ``rtl/`` and the database that ``make signoff`` builds from it.
+Release 1.1 adds the write age limit as ECO 1 on that database (`Write age limit (release 1.1)`_).
+Its RTL, bench and model changes are the patches in ``eco/``, applied to a copy, and ``rtl/`` stays
+as released. Where a rule below differs between the two, the text names the release.
+
 
 Block overview
 --------------
@@ -165,7 +170,8 @@ Bank arbiter
 Each bank is granted to one access per cycle. The candidates, highest priority first, are:
 
 1. the second cycle of a read-merge-write already started in that bank;
-2. the head of that bank's write queue, when the queue is full;
+2. the head of that bank's write queue, when the queue is full or, in release 1.1, when the head
+   is aged (`Write age limit (release 1.1)`_);
 3. the unread sources of requests that hold or will hold a collector entry, oldest request first;
 4. the head of that bank's write queue.
 
@@ -184,6 +190,43 @@ taken, and the write then wins the bank. Writes to one bank commit in acceptance
 The grant is a priority select per bank and a row multiplexer, fed only by registers. The bank
 numbers and holds are decoded into registers before a candidate first competes, so the grant cycle
 carries no comparator.
+
+Write age limit (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.0 a write that is alone in its queue competes only at priority 4, so a stream of reads
+of other rows of its bank can keep it waiting without bound. The values at the ports stay right,
+because a read of its row holds behind it, but a core reset can drop a write that was accepted long
+before. Release 1.1 bounds the wait.
+
+Each bank's queue keeps an age count for its head. The count is 0 at the edge at which a write
+becomes the head, which is the edge that ends its decode cycle or the commit of the write ahead of
+it, and it goes up by one at every later edge at which the head does not commit. At the
+``WRITE_AGE_LIMIT``-th such edge (16) the head is aged, and it then competes at priority 2, like the
+head of a full queue, until it commits. The write hold still comes first: an aged write is skipped
+while any unissued read of its row accepted at the same or an earlier edge waits. A partial aged
+write does its read cycle at priority 2 and its merge cycle at priority 1, as any partial write.
+
+The count and the aged flag clear at every commit of the bank, whenever the queue shows no head, and
+on core reset, so no age outlives the write it belongs to or a reset that drops the queue, and
+neither is unknown after reset. The released full-flag register of each bank (``head_full_q``)
+becomes the urgent flag and holds full or aged. It keeps its name, and the grant still reads only
+registers, with the same depth.
+
+The bound follows. Let *h* be the edge at which a write becomes the head and *g* the cycle in which
+the last read of its row accepted at the same or an earlier edge is granted (none: *g* = *h*). The
+write is aged by edge *h* + 16, its hold is dropped at edge *g* + 1, and it takes the bank in the
+first cycle after both. It therefore commits by edge max(*h* + 16, *g* + 1) + 1 when it is full and
+one edge later when it is partial. For a write accepted at edge *w* into an empty queue, *h* is
+*w* + 1, so with no such read it commits by edge *w* + 19 (``WRITE_AGE_LIMIT`` + 3). A write that
+finds one older write in its queue makes the queue full, so the older write takes priority 2 and
+commits by *w* + 3 unless it is held, and the younger one is then the head.
+
+Each bank has a 4-bit count and the aged flag, so the count and flag together are a 5-bit count that
+stops at 16. The cost is 20 scan flops and their gates in ``rf_wb_buffer``. On the sustained
+workload, about a third of the writes are alone in their queue for 16 cycles, but the banks are
+about 78% busy there, so a lone write nearly always finds a cycle that no read wants long before it
+ages. The bench measures the sustained rate again against 0.9.
 
 Read-merge-write
 ^^^^^^^^^^^^^^^^
@@ -287,10 +330,11 @@ priority 1 and 2 in a bank ends in a commit, and a write accepted at that commit
 its decode cycle at the next edge, so the full flag is low there and the oldest read gets the bank.
 The focus model without a depth bound explores every reachable state of the variant (132,532) and
 finds no stall. The run stays in ``make model`` as a listed miss, since it no longer fails as a
-negative check should, and the RTL keeps the stricter ``wb_ready``. A lone write has no age limit:
-it commits when its bank has a cycle that no read wants, or when a read of its row or a second
-write to its bank arrives. Nothing at the ports can see the wait, but it means that a write accepted
-long before a core reset may still be dropped by it.
+negative check should, and the RTL keeps the stricter ``wb_ready``. In release 1.0 a lone write
+has no age limit: it commits when its bank has a cycle that no read wants, or when a read of its row
+or a second write to its bank arrives. Nothing at the ports can see the wait, but it means that a
+write accepted long before a core reset may still be dropped by it. Release 1.1 adds the age limit,
+and its model passes the lone-write focus run, which still fails on the release 1.0 rule.
 
 The pipeline model leaves out traffic of more than seven requests and writes outside the focus runs,
 so a long stream is checked for progress only with the focus registers, and for data only in the
@@ -492,6 +536,13 @@ the core chains hold 788 or 789 flops, 7.9 us per load at 100 MHz, and the APB c
 and never end on a synchronizer's first stage. The flow's constraints leave ``scan_en`` free so that
 hold repair sees the shift paths through the clock gates, and each sign-off mode sets its own case
 analysis.
+
+Release 1.1 adds 20 scan flops (the age counts and aged flags). Each goes into the shorter of the
+chains that pass within 15 um of its bank's ``head_full_q``, ahead of that chain's nearest flop, so
+the new scan wires stay a few microns long. Only chains 4 and 5 pass that close, and they take 10
+each, which makes them 798 and 799 flops long against 788 and 789. A full load then takes 799
+cycles, ten more than in release 1.0 (1.3%). Spreading the flops over all 16 chains would keep them
+within one flop of each other but would need two scan wires of up to 300 um for each far chain.
 
 
 Cells and area

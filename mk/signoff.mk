@@ -34,31 +34,17 @@ OWN_THREADS ?= 4
 
 .PHONY: signoff-run signoff-own
 
+# Release 1.0 and ECO 1 (release 1.1, mk/eco1.mk). Once the release is built, its sign-off and
+# own checks run beside the ECO's build, sign-off and own checks.
 signoff:
-	rm -rf $(SIGNOFF_STEPS_DIR)
+	rm -rf $(SIGNOFF_STEPS_DIR) $(ECO1_STEPS_DIR)
 	$(call signoff_step,build,$(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory handoff)
-	@$(MAKE) --no-print-directory -j2 signoff-run signoff-own
-	@# summary
-	@# SIGNOFF OPEN exits 0 with every failure on the pending list, so it is reported as open and
-	@# counts against the sign-off.
-	@echo "== summary"; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		status=$$(cat $(SIGNOFF_STEPS_DIR)/$$step.status 2>/dev/null); \
-		result=fail; test "$$status" = 0 && result=pass; \
-		if [ $$step = signoff ]; then \
-			verdict=$$(grep -o -E '^SIGNOFF [A-Z]+' $(SIGNOFF_STEPS_DIR)/signoff.log | tail -1); \
-			case "$$result $$verdict" in \
-				"pass SIGNOFF PASS") ;; \
-				"pass SIGNOFF OPEN") result=open ;; \
-				*) result=fail ;; \
-			esac; \
-			result="$$result ($${verdict:-no verdict})"; \
-		fi; \
-		printf '%-16s %s\n' $$step "$$result"; \
-		case "$$result" in pass*) ;; *) failed=$$((failed + 1)) ;; esac; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "sign-off not met: $$failed of $(words $(SIGNOFF_STEPS)) steps failed or open"; exit 1; fi; \
-	echo "sign-off met: every step passed"
+	@$(MAKE) --no-print-directory -j3 signoff-run signoff-own eco1-signoff
+	@echo "== summary, release 1.0"; bash scripts/signoff_summary.sh $(SIGNOFF_STEPS_DIR) $(SIGNOFF_STEPS); \
+	release=$$?; echo "== summary, ECO 1 (release 1.1)"; \
+	bash scripts/signoff_summary.sh $(ECO1_STEPS_DIR) $(ECO1_STEPS); eco=$$?; \
+	if [ $$release -ne 0 ] || [ $$eco -ne 0 ]; then echo "sign-off not met"; exit 1; fi; \
+	echo "sign-off met: every step of both releases passed"
 
 signoff-run:
 	$(call signoff_step,signoff,signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))

@@ -309,7 +309,7 @@ def clock_of(flop):
     return source.getName() if isinstance(source, odb.dbBTerm) else None
 
 
-def check_scan(block, require):
+def check_scan(block, require, spread):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
     check(not plain, "every flop is a scan flop" + (f" ({len(plain)} not, e.g. {plain[0]})" if plain else ""))
@@ -357,7 +357,8 @@ def check_scan(block, require):
     check(len(visited) == len(flops), f"chains hold {len(visited)} of {len(flops)} scan flops")
     core = lengths[:16]
     if core:
-        check(max(core) - min(core) <= 1, f"core_clk chains balanced ({min(core)} to {max(core)} flops)")
+        check(max(core) - min(core) <= spread,
+              f"core_clk chains within {spread} flops of each other ({min(core)} to {max(core)} flops)")
 
 
 def main():
@@ -365,6 +366,8 @@ def main():
     parser.add_argument("floorplan")
     parser.add_argument("placed")
     parser.add_argument("--require-scan", action="store_true")
+    # Release 1.1 adds its 20 flops to the two chains nearest to them (doc/spec.rst, Scan).
+    parser.add_argument("--chain-spread", type=int, default=1)
     arguments = parser.parse_args()
 
     floorplan_db, floorplan = load(arguments.floorplan)
@@ -378,7 +381,7 @@ def main():
         check_keepouts(block, dbu, macros, label)
         check_layers(database, block, label)
     check_pins(placed, dbu, find_macros(placed))
-    check_scan(placed, arguments.require_scan)
+    check_scan(placed, arguments.require_scan, arguments.chain_spread)
 
     if misses:
         print(f"FAIL  {len(misses)} floorplan target(s) missed")
