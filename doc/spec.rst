@@ -333,8 +333,64 @@ finds no stall. The run stays in ``make model`` as a listed miss, since it no lo
 negative check should, and the RTL keeps the stricter ``wb_ready``. In release 1.0 a lone write
 has no age limit: it commits when its bank has a cycle that no read wants, or when a read of its row
 or a second write to its bank arrives. Nothing at the ports can see the wait, but it means that a
-write accepted long before a core reset may still be dropped by it. Release 1.1 adds the age limit,
-and its model passes the lone-write focus run, which still fails on the release 1.0 rule.
+write accepted long before a core reset may still be dropped by it. Release 1.1 adds the age limit.
+
+For release 1.1 the pipeline model keeps an age count for each bank's head (``AGE_LIMIT``, with 0
+giving the release 1.0 arbiter), and ``make eco1-model`` repeats the runs above on the patched copy.
+The focus runs use the specified limit of 16. The runs limited to seven offers use a limit of 2,
+because with one row per bank a head there waits only for the reads that hold it, never more than
+four edges, so a limit of 16 would never be reached and an aged head would never meet its hold. At
+a limit of 2 a variant in which an aged head ignores its hold is caught at once.
+
+The lone-write run checks the bound exactly. Its write watchdog fails when a write accepted at edge
+*w* has not committed by edge *w* + 19. The run passes with the age limit, fails with the release
+1.0 arbiter, and fails with the watchdog one edge shorter, because a lone partial write commits at
+exactly *w* + 19. A write with an all-zero mask never commits, so the watchdog leaves it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model (release 1.1)
+     - Result
+     - States
+     - Time (s)
+   * - Pipeline, data and order, age limit 2 (7 offers, depth 20)
+     - passes
+     - 1.14 M
+     - 51
+   * - Pipeline, an aged write taking its bank while a read of its row holds it
+     - held write committed
+     - 621 k
+     - 13
+   * - Pipeline, progress, age limit 2 (7 offers, depth 24)
+     - passes
+     - 1.80 M
+     - 71
+   * - Pipeline, focus traffic, progress, age limit 16 (depth 40)
+     - passes
+     - 231 k
+     - 25
+   * - Pipeline, focus traffic, a lone write under a stream of reads of other rows of its bank,
+       watchdog at *w* + 19
+     - passes
+     - 294 k
+     - 30
+   * - The same with the release 1.0 arbiter
+     - the write waits without bound
+     - 184 k
+     - 15
+   * - The same with the age limit, watchdog at *w* + 18
+     - write waited (a partial lone write commits at *w* + 19)
+     - 280 k
+     - 24
+   * - Pipeline, focus traffic, ``wb_ready`` credit, age limit 16
+     - passes, so the variant is still not caught
+     - 252 k
+     - 29
+
+The message-level runs and the four decode-fault runs give the same results as in release 1.0.
+The cycle model predicts 0.923 sets per cycle on the sustained workload with the age limit and
+0.924 without, and its longest write wait falls from 29 to 21 cycles.
 
 The pipeline model leaves out traffic of more than seven requests and writes outside the focus runs,
 so a long stream is checked for progress only with the focus registers, and for data only in the

@@ -75,6 +75,12 @@ eco1-layout: $(ECO1_FLOW)/6_route.odb
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(ECO1_FLOW) HANDOFF=$(ECO1)/handoff
 
+# Release 1.1's LEF and Liberty, committed beside release 1.0's and judged by the ECO's [[rebuilt]]
+.PHONY: eco1-handoff-commit
+eco1-handoff-commit:
+	@mkdir -p views/release-1.1
+	cp $(ECO1)/handoff/vesoul_rf.lef $(foreach corner,ss tt ff,$(ECO1)/handoff/vesoul_rf_$(corner).lib) views/release-1.1/
+
 # ECO sign-off: the build, the signoff command on signoff/vesoul_rf_eco1.toml and the own checks on
 # the ECO's database, each step logged as make signoff logs the release's. The floorplan and the
 # clock tree are the release's, so the ECO's folder links their databases.
@@ -121,3 +127,16 @@ eco1-signoff-own:
 		FLOW_BUILD=$(ECO1_FLOW) VIEW_CHECK_DIR=$(ECO1)/handoff VIEW_CHECK_BUILD=$(ECO1)/view_check)
 	$(call eco1_step,bist-netlist,$(MAKE) --no-print-directory bist-netlist BIST_RESULTS=$(ECO1_RESULTS) \
 		BIST_BUILD=$(ECO1)/bist)
+
+# Layout picture of the ECO's final database with the region of the new cells outlined, and a close
+# view of that region with each new cell outlined
+.PHONY: eco1-picture
+eco1-picture:
+	@mkdir -p $(ECO1_FLOW)/reports
+	FLOW_BUILD=$(abspath $(ECO1_FLOW)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -gui flow/picture.tcl > $(ECO1_FLOW)/logs/final_picture.log 2>&1
+	$(OPENROAD) -python -exit scripts/eco_picture.py boxes $(ECO1_RESULTS)/final.odb \
+		$(ECO1_FLOW)/reports/eco1_cells.txt $(ECO1_FLOW)/reports/eco1_boxes.txt > /dev/null
+	$(PYTHON_EXE) scripts/eco_picture.py draw $(ECO1_FLOW)/reports/final_full.png \
+		$(ECO1_FLOW)/reports/eco1_boxes.txt $(ECO1_FLOW)/reports/final.png $(ECO1_FLOW)/reports/eco1_cells.png
+	rm -f $(ECO1_FLOW)/reports/final_full.png

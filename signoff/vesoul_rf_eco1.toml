@@ -83,6 +83,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# release 1.1 views, beside release 1.0's
+[[rebuilt]]
+committed = "views/release-1.1/vesoul_rf.lef"
+built = "build/eco1/handoff/vesoul_rf.lef"
+
+[[rebuilt]]
+committed = "views/release-1.1/vesoul_rf_ss.lib"
+built = "build/eco1/handoff/vesoul_rf_ss.lib"
+
+[[rebuilt]]
+committed = "views/release-1.1/vesoul_rf_tt.lib"
+built = "build/eco1/handoff/vesoul_rf_tt.lib"
+
+[[rebuilt]]
+committed = "views/release-1.1/vesoul_rf_ff.lib"
+built = "build/eco1/handoff/vesoul_rf_ff.lib"
+
 # The release 1.0 database is the start. The ECO adds the age counts' flops as new sinks of the
 # clock leaves of head_full_q; every other cell of the release keeps its place and its clock.
 [frozen]
