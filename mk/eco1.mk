@@ -94,7 +94,7 @@ ECO1_CHAIN_SPREAD = 11
 
 define eco1_step
 	@mkdir -p $(ECO1_STEPS_DIR) && echo "== eco1 $(1)" && \
-		{ /usr/bin/time -f 'eco1 $(1) %e s %M kB' -o $(ECO1_STEPS_DIR)/$(1).time sh -c '$(2)'; \
+		{ /usr/bin/time -f 'eco1_$(1) %e s %M kB' -o $(ECO1_STEPS_DIR)/$(1).time sh -c '$(2)'; \
 			echo $$? > $(ECO1_STEPS_DIR)/$(1).status; } 2>&1 | tee $(ECO1_STEPS_DIR)/$(1).log
 endef
 
