@@ -14,6 +14,7 @@ output and the flow after run route-4 (run ir-3). Rows H1 to H3 come from readin
 views script and the constraints against the hand-off that the specification names. Coverage that
 has not yet run is marked planned. Rows E1 and E2 come from the closure's first one-piece run
 (run route-6), row E3 from the ECO rounds of run route-7 and row E4 from those of run route-8.
+Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +407,47 @@ has not yet run is marked planned. Rows E1 and E2 come from the closure's first 
        for the next one-piece run. Until then the one pin that the repair cannot improve stays
        1.3% inside its slew limit.
      - Run route-8's ECO log (rounds 4 to 6).
+   * - W1
+     - Copying the changed registers' fan-in cones from the patched RTL's synthesis would bring a
+       second grant. Each age count restarts when its head commits, and a bank's commit is the
+       output of its whole priority select. If only the counts and the full flag were replaced, the
+       copied select could pop an aged write W (row X) from bank 0's queue while the released
+       select still gave the macros the oldest read R (row Y), and W would never be written.
+       Replacing the macro inputs too would rebuild the grant, the row multiplexers and the buffer
+       trees of all eight macros, without their hold buffers.
+     - high
+     - The ECO is a netlist edit at named cut points (``flow/eco1_edit.tcl``). Each count restarts
+       from the bank's functional write enable, taken ahead of its buffers and of the BIST
+       multiplexer. In banks 1 and 3 synthesis folded it into the multiplexer's AND term, so one
+       AND2 rebuilds it from the term's two functional inputs. ``head_full_q``'s D becomes its
+       released D net ORed with the aged flag's next value. The patched RTL's synthesis serves
+       only as the equivalence reference.
+     - Run eco1-1: equivalence of the ECO's netlist against the patched RTL's synthesis (6 of 6
+       items, ``vesoul_rf-eco1`` sign-off), [frozen] 7 of 7 with 84 cells added and none removed,
+       resized or moved. A trial that took the first net holding the merge flop as the commit
+       failed equivalence in banks 1 and 3, which is how the folded term was found.
+   * - W2
+     - The plan skipped an aged write only for an older read. W (warp 3, r8) and request C reading
+       warp 3 r8 are accepted at edge E with bank 0's queue empty, and 17 or more bank-0 reads
+       are ahead of C. W ages at E + 16 and would be written at E + 17, before C's read, which must
+       return the row as it was before W.
+     - low
+     - An aged write keeps the released write hold, which covers reads accepted at the same and
+       earlier edges.
+     - ``+test=write_age`` checks the values of a same-edge read and write of one row while the
+       write waits under a stream of reads. The case itself cannot be reached at the ports,
+       because the request queue holds four requests, so the read is issued within ten cycles,
+       before the write ages. The hold of an aged write is therefore covered by the pipeline model
+       instead: with the age limit at 2, a variant whose aged head ignores its hold is caught
+       ("held write committed", ``make eco1-model``).
+   * - W3
+     - The age state survived a core reset. The count restarted only when a write became the
+       head, and the aged flag cleared only on a commit. A core reset that drops an aged head
+       left the flag set, so the first write after the reset would take its bank ahead of the
+       first request's read. Without a reset the flag is unknown from power-up.
+     - low
+     - The counts and flags clear on core reset and whenever the queue shows no head.
+     - ``+test=write_age`` (a core reset while a head is aged, then a write and a read in the first
+       cycle after it, every set at 4 cycles) and the four-state reset check on the ECO's netlist
+       (``make xcheck-netlist``), both passed in run eco1-1. The netlist check was seen to fail on
+       an ECO netlist whose ``age_q[3]`` has its D pin tied to its own QN.

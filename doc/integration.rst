@@ -13,6 +13,15 @@ from an empty build folder at commit ffa647f, which ended SIGNOFF PASS). The tab
 so that a later run can replace them. Figures that depend on the SRAMs rest on their abstract,
 their single typical timing view and the specification's 12 mW per macro, so they are estimates.
 
+Release 1.1 (ECO 1, the write age limit) keeps the ports, pins, outline, placement and clock tree of
+release 1.0 and adds 84 cells in the centre channel (run eco1-1). Its LEF is the same as release
+1.0's, and its Liberty files (``views/release-1.1/``) differ only in their timing tables, pin
+capacitances and area. What changes for the shader core is the write completion bound (Vesoul-RF
+interface, Write completion) and the scan chain lengths below. In run eco1-1 the clock, power and IR
+figures of this page are unchanged at their rounding. The cells are 70,710, setup at SS is +23.7 ps,
+hold is +15.5 ps at SS, +12.0 ps at TT and +5.4 ps at FF (now at a ``wb_data`` input), and
+``core_clk``'s port skew is 29.8 ps at SS.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -516,8 +525,13 @@ of flops show the inverse of what was shifted in.
      - 45
      - the inverted data
 
-The chains hold all 12,665 flops of the block. Shift runs with ``test_mode`` and ``scan_en`` at 1
-and both clocks at 10 ns, so a full load takes 789 cycles or 7.89 us. Every clock gate is open
+In release 1.1 the ECO's 20 flops go into chains 4 and 5, ten each, so chain 4 holds 798 flops
+and shows the shifted data, and chain 5 holds 799 and shows the inverted data. The other chains are
+as above, and a full load takes 799 cycles.
+
+The chains hold all 12,665 flops of release 1.0 (12,685 in release 1.1). Shift runs with ``test_mode`` and ``scan_en`` at 1
+and both clocks at 10 ns, so a full load takes 789 cycles or 7.89 us (799 cycles or 7.99 us in
+release 1.1). Every clock gate is open
 during shift, because its test enable is ``scan_en``. The tester drives and strobes every pin at
 half the shift period. Capture cycles run with ``scan_en`` at 0, and with ``test_mode`` at 1 that is
 the ``bist`` mode, which is timed at 943 ps. ``make scan-sim`` shifts through every chain of the

@@ -251,3 +251,17 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - sign-off DRC, LVS and routing clean
      - -
      - `release-1 <release-1.rst>`_
+   * - eco1-1
+     - 44fb2a6 with ``eco/eco1-rtl.patch``
+     - ECO 1 (write age limit) in stages on release 1.0 rebuilt from an empty build folder at
+       2cefd20 (its sign-off: SIGNOFF PASS): netlist edit of 82 cells, route with the other nets
+       held, six timing-ECO rounds (one repair), final, GDS, views, hand-off; ECO sign-off 29 passed
+       and ``record`` without a row, then with ``--record`` SIGNOFF PASS (30 passed, ``rebuilt`` 4 of 4,
+       ``frozen`` 7 of 7); every own check passed
+     - 23.7
+     - 0
+     - 5.4 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 10,142 (sign-off cell area; release 1.0 rebuild 10,128)
+     - `eco1-1 <eco1-1.rst>`_

@@ -358,7 +358,8 @@ def check_scan(block, require, spread):
     core = lengths[:16]
     if core:
         check(max(core) - min(core) <= spread,
-              f"core_clk chains within {spread} flops of each other ({min(core)} to {max(core)} flops)")
+              f"core_clk chain lengths differ by {max(core) - min(core)} (at most {spread}), "
+              f"{min(core)} to {max(core)} flops")
 
 
 def main():

@@ -40,27 +40,23 @@ step "early sign-off on the placed database" \
 step "floorplan and scan targets" make check-floorplan BUILD="$BUILD"
 step "four-state reset check" make xcheck BUILD="$BUILD"
 
-echo "== lock, design, bench, coverage and mutants"
-if wait $function_job; then
-    passed=$((passed + 1))
-    cat "$BUILD/ci/function.log"
-    echo "ok: function checks"
-else
-    failed=$((failed + 1))
-    cat "$BUILD/ci/function.log"
-    echo "FAILED: function checks"
-fi
+# a background job's verdict and log
+collect() {
+    local name=$1 job=$2 log=$3
+    echo "== $name"
+    if wait "$job"; then
+        passed=$((passed + 1))
+        cat "$log"
+        echo "ok: $name"
+    else
+        failed=$((failed + 1))
+        cat "$log"
+        echo "FAILED: $name"
+    fi
+}
 
-echo "== ECO 1 lock, design and bench"
-if wait $eco1_job; then
-    passed=$((passed + 1))
-    cat "$BUILD/ci/eco1.log"
-    echo "ok: ECO 1 function checks"
-else
-    failed=$((failed + 1))
-    cat "$BUILD/ci/eco1.log"
-    echo "FAILED: ECO 1 function checks"
-fi
+collect "lock, design, bench, coverage and mutants" $function_job "$BUILD/ci/function.log"
+collect "ECO 1 lock, design and bench" $eco1_job "$BUILD/ci/eco1.log"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -8,7 +8,7 @@ to the execution lanes (east edge). Results come back from the writeback arbiter
 registers, memory BIST, scan and the clocks enter on the south edge. The block is implemented flat
 in ASAP7 at 1.06 GHz (943 ps).
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit 42dc8a1: the flow and RTL of commit ffa647f, signed off by run route-8, with
 the hand-off views built from that run's database committed under `views/`. Run route-8
@@ -18,14 +18,31 @@ build folder, at 12 threads, with no commit pulled in while it ran (2 h 27 min).
 record) and with every own check passed. Run release-1 (runs/release-1.rst) is
 `signoff run signoff/vesoul_rf.toml --release` at commit 42dc8a1 on run route-8's database, with
 the committed views judged against those just built: **SIGNOFF PASS** (30 checks passed, `rebuilt`
-and `record` among them; not applicable: frozen, antenna, levels, faults), with nothing open. Later commits change only
-documents, run records and the `run-record` make target, which no stage reads.
+and `record` among them; not applicable: frozen, antenna, levels, faults), with nothing open. The
+release's RTL, flow and views are unchanged since: `make signoff` still builds its database first,
+and in run eco1-1 a rebuild from an empty build folder repeated run route-8's figures and passed
+`signoff run` again (30 passed, `rebuilt` 4 of 4).
+
+Release 1.1 adds a write age limit (ECO 1): the head of a bank's write queue that has not committed
+for 16 cycles competes like the head of a full queue, so a lone write under a stream of reads of its
+bank commits within 19 cycles of acceptance (doc/spec.rst, Write age limit). It is a netlist edit of
+the release 1.0 database at named cut points (`flow/eco1_edit.tcl`, 82 cells), with the RTL, bench
+and model changes as patches in `eco/` that `make eco1-src` applies to a copy, and its own sign-off
+configuration `signoff/vesoul_rf_eco1.toml` with a `[frozen]` table against the release 1.0
+database. Its views are committed under `views/release-1.1/`. Release 1.1 is **not yet declared**:
+run eco1-1 (runs/eco1-1.rst) built and judged it in stages from a rebuilt release 1.0 database,
+where both configurations ended with **SIGNOFF PASS** (the ECO's with `--record`: 30 passed,
+`frozen`, `goals` and `rebuilt` among them) and every own check passed. The one-piece `make signoff`
+that builds and judges both releases from an empty build folder at one commit has not run.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
-The picture is the final database of run route-8.
+The picture is the final database of run route-8. Release 1.1's 82 new cells sit in the centre
+channel, beside the write queues' head registers (runs/eco1-1.png).
 
 ## Targets and results
+
+### Release 1.0, runs route-8 and release-1
 
 Sign-off figures come from run release-1 (`signoff run --release`, commit 42dc8a1), which judged
 run route-8's database; they equal those of run route-8's own `signoff run`. Figures of our own
@@ -63,6 +80,31 @@ checks come from run route-8's `make signoff` (commit ffa647f) on the same datab
 | Memory BIST on the final netlist | both starts pass, a stuck bit fails | pass at SS and FF (runs/bist-2.rst) | `make bist-netlist` |
 | Committed views equal those just built, figures as recorded | equal, within 2% | LEF and Liberty at SS, TT and FF equal, 4 of 4; 21 of 21 main figures within 2% of `runs/signoff.csv` | `signoff` rebuilt, record |
 
+### Release 1.1 (ECO 1), run eco1-1
+
+Sign-off figures come from `signoff run signoff/vesoul_rf_eco1.toml` on run eco1-1's ECO database
+(commit 85f8686), own checks from `make eco1-signoff-own` on the same database. Every release 1.0
+target holds with the figures below; the rows list those that the ECO moved or adds.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Longest wait of a lone write, acceptance to commit | at most 19 cycles (`WRITE_AGE_LIMIT` + 3) | 19 (partial), 18 (full), in all four banks | `signoff` bench and goals (`+test=write_age`) |
+| Sustained sets per cycle, two entries | at least 0.9 | 0.9313 | `signoff` bench and goals |
+| Bench runs on the patched RTL and on both netlists | all pass | 16 of 16 items, gatesim 24 of 24 | `signoff` bench, gatesim |
+| Coverage and mutants on the patched RTL | 90%; 85% of 30, 70% of 20 | 100%, 100%; 96.7%, 100% | `signoff` coverage, mutants |
+| Netlist equal to the patched RTL's synthesis | proved | 6 of 6 items | `signoff` equiv |
+| Ports, pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but the listed new flops | 7 of 7 items | `signoff` frozen |
+| Cells added, removed, moved | at most 150, 0, 0 | 84, 0, 0 (0 resized, 454 nets rerouted) | `signoff` goals |
+| Setup, SS | slack at least 0 | +23.7 ps (`wb_valid` to `u_wb_buffer.row_q[12]`) | `signoff` slack |
+| Hold, FF and SS | slack at least 0 | +5.4 ps at FF (`wb_data[177]` to `stage_data_q[177]`), +15.5 ps at SS | `signoff` slack |
+| Slew | 320 ps | closest 315.8 ps at FF, as in release 1.0 | `signoff` electrical |
+| `core_clk` insertion and skew, extracted | 350 ps, 80 ps | 308.8 ps, 64.6 ps at SS; 222.7 ps, 48.5 ps at FF | `make clock-report` |
+| Static IR drop | 2.4% at simulated power | 1.36% VDD, 1.47% VSS (8.57 and 9.25 mV at SRAM pins) | `signoff` ir |
+| DRC, LVS, routing | clean | clean | `signoff` drc, lvs, routing |
+| Scan | 17 chains shift | 12,685 of 12,685 flops; chains 4 and 5 hold 798 and 799 | `make scan-sim`, `scripts/check_floorplan.py --chain-spread 11` |
+| No control output unknown after a core reset with an aged head | none unknown | pass on the ECO netlist | `make xcheck-netlist` |
+| Hand-off views, memory BIST on the ECO netlist | pass | pass | `make view-check`, `make bist-netlist` |
+
 ## Status
 
 Closed:
@@ -84,6 +126,11 @@ Closed:
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
 - CI passes in a clean clone with an empty HOME (commit 3a8094d: 5 passed, 0 failed, 11 minutes).
+- ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
+  doc/interface.rst, Write completion), the RTL, bench, model and four-state bench patches in
+  `eco/`, the netlist edit, its own sign-off configuration with `[frozen]` and goals, and the
+  ECO's own checks in `make signoff`. In run eco1-1 every check of both configurations passed
+  but the ECO's first `record`, and every own check passed on the ECO's database.
 
 RTL freeze: the RTL is frozen as it stands at commit 44fb2a6, the RTL of every run since place-4.
 No report of the routed design asked for an RTL change. A later RTL change needs a reason from a
@@ -100,9 +147,30 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
 - Nets that the ECO itself creates are timed without wire until the next round, since the repair
   reads the extracted SPEF (row E3). Run route-8 needed four rounds; a round limit of 6 leaves two
   in hand.
-- A write with no age limit can wait while reads of other rows keep its bank busy. Values at the
-  ports stay correct, but a core reset can drop such a write long after its acceptance
-  (doc/spec.rst, ordering model).
+- Release 1.1 is not declared. Run eco1-1 built and judged it in stages in one build folder; the
+  one-piece `make signoff` from an empty build folder at one commit, which builds and judges both
+  releases (about 3 h 40 min on this machine by the stage times of run eco1-1), has not run.
+- In release 1.0 a write with no age limit can wait while reads of other rows keep its bank busy.
+  Values at the ports stay correct, but a core reset can drop such a write long after its
+  acceptance (doc/spec.rst, ordering model). Release 1.1 closes this; release 1.0 keeps it.
+- Design review row W2 (an aged write must still wait for a read of its row accepted at the same
+  edge) cannot be reached at the ports: the request queue holds four requests, so such a read is
+  issued within ten cycles, before the write ages. `+test=write_age` checks the values of a
+  same-edge read and write, and the pipeline model catches a variant whose aged head ignores its
+  hold, but no bench run reaches the state. Of seven mutations of the age logic made by hand, the
+  bench caught four; the other three (the count's and the flag's resets, a flag that lasts one
+  cycle) were not seen at the ports.
+- Release 1.1's 20 new scan flops went to the two chains nearest to them, which are 798 and 799
+  flops long against 788 and 789, so a full load takes ten cycles more (1.3%).
+- `make eco1-model` carries the release's listed miss (the `wb_ready` credit variant passes, so the
+  target exits with an error after every other run has reported).
+- With `--seed 2` the mutants check on the patched RTL draws 25 of 30 caught (26 needed); the eight
+  survivors are all in release 1.0 logic (BIST, APB handshake, write-queue hold decode). The
+  default draw, which sign-off uses, catches 29 of 30.
+- The ECO's timing rounds ran five idle rounds in run eco1-1 (14 minutes), the fault of row E4 in
+  `flow/eco_rounds.sh`, which is a release 1.0 script and stays as it is.
+- The SRAM model treats an unknown enable as off, so the four-state checks would not show an
+  unknown macro enable.
 - `make model` has one listed miss: the variant in which `wb_ready` gives credit for a write that
   commits at the edge no longer starves reads, since the write decode cycle added to the RTL keeps
   the full flag low at the edge after such a commit (doc/spec.rst, pipeline model), so that negative
@@ -143,14 +211,15 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
 
 Tools: the machine's `signoff` command, which is the project's sign-off and is required;
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform; Yosys; Verilator;
-Icarus Verilog; KLayout; Python 3. `make model` also needs rumur (Debian package `rumur`), and
+Icarus Verilog; KLayout; Python 3; `patch`. `make model` also needs rumur (Debian package `rumur`), and
 `scripts/ir_map.py` needs matplotlib. The stages take `THREADS` (default 4); runs route-3 to
 route-8 used 12, and a stage repeats exactly only at the same count (run route-8, on another
 machine, repeated run route-7's figures through detailed route and the first three ECO rounds). Each stage writes its wall
 time and peak memory beside its log (`build/flow/logs/NAME.time`).
 
 The test command is `make ci`. It runs the lock, design, bench, coverage and mutants checks of
-`signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
+`signoff`, the lock, design and bench checks of ECO 1's configuration on its patched copy, the
+flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
 took 11 minutes in a clean clone with an empty HOME on this machine at commit 3a8094d (5 passed,
@@ -166,7 +235,13 @@ took 11 minutes in a clean clone with an empty HOME on this machine at commit 3a
 | `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF and Liberty files into `views/` |
 | `make view-check` | each hand-off Liberty against flat timing of the final database at its corner, and the pins of LEF, Liberty and netlist (`make view-check-negative` shows it failing on planted faults) |
 | `make bist-netlist` | memory BIST from APB, from the test port and with a stuck SRAM bit, on the routed netlist with SDF delays at SS and FF (12 minutes in run route-8) |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run` and, beside it, the own checks, the view check and the BIST simulation among them (2 h 27 min in run route-8 at 12 threads, outside CI; `SIGNOFF_ARGS` passes options such as `-j 12 --record`, `OWN_THREADS` (default 4) the own checks' threads) |
+| `make signoff` | both releases from a clean checkout: release 1.0 to GDS and its hand-off views, then beside each other its `signoff run` and own checks and ECO 1's build, `signoff run` and own checks; a summary of both (release 1.0 alone took 2 h 27 min in run route-8 at 12 threads, outside CI; `SIGNOFF_ARGS` passes options such as `-j 12`, `OWN_THREADS` (default 4) the own checks' threads) |
+| `make eco1-src eco1-synth` | ECO 1's patched copy under `build/eco1/src` (and `build/eco1/design.json`), and the patched RTL's synthesis, the equivalence reference |
+| `make eco1-layout eco1-handoff` | the netlist edit on the release database, its route and fill, the timing ECO rounds, final database, GDS and views under `build/eco1/flow`, and the hand-off views under `build/eco1/handoff`; `make eco1-handoff-commit` copies LEF and Liberty into `views/release-1.1/` |
+| `make eco1-signoff` | ECO 1's build, `signoff run signoff/vesoul_rf_eco1.toml` and its own checks (`eco1-signoff-own`) |
+| `make eco1-model eco1-model-trace` | the models' runs with the age rule, and the bench traces of the patched copy against the cycle model |
+| `make xcheck-netlist` | four-state reset check on a gate netlist (`XCHECK_NETLIST`), with the ECO's testbench by default |
+| `make eco1-picture` | the ECO's layout picture with its new cells outlined, and a close view of them |
 | `make clock-report` | `core_clk` insertion and skew at SS and FF, against 350 ps and 80 ps |
 | `make check-cells` | SLVT share, utilization and outline of a database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -204,6 +279,8 @@ redone when the content of its inputs changes.
 | `model/` | function and cycle model, Murphi models |
 | `constraints/` | SDC per mode and the flow's SDC |
 | `flow/`, `mk/` | synthesis settings and the openroad stages |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, and the specification's limits |
+| `eco/` | ECO 1's RTL, bench, model and four-state bench patches |
+| `views/` | release 1.0's LEF and Liberty, and release 1.1's under `views/release-1.1/` |
 | `runs/` | the table of runs, run records and pictures |
 | `scripts/`, `tests/` | the project's own checks |
