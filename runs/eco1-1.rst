@@ -146,6 +146,16 @@ With release 1.1's views committed (commit 13ca455), ``signoff run signoff/vesou
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vesoul_rf-eco1: 30 passed; not applicable: antenna, levels, faults, record
 
+``signoff run signoff/vesoul_rf_eco1.toml --release -j 12`` at commit 5e871b8, with the ECO's rows
+of ``runs/signoff.csv`` committed, then judged the same database against the release bars:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS vesoul_rf-eco1: 31 passed; not applicable: antenna, levels, faults
+
 Own checks
 ----------
 

@@ -82,8 +82,10 @@ checks come from run route-8's `make signoff` (commit ffa647f) on the same datab
 
 ### Release 1.1 (ECO 1), run eco1-1
 
-Sign-off figures come from `signoff run signoff/vesoul_rf_eco1.toml` on run eco1-1's ECO database
-(commit 85f8686), own checks from `make eco1-signoff-own` on the same database. Every release 1.0
+Sign-off figures come from `signoff run signoff/vesoul_rf_eco1.toml --record` at commit 13ca455
+(SIGNOFF PASS, 30 passed) on run eco1-1's ECO database, which the ECO scripts of commit 4229301
+built from run eco1-1's rebuild of release 1.0; those scripts are unchanged since. Own checks
+come from `make eco1-signoff-own` on the same database. Every release 1.0
 target holds with the figures below; the rows list those that the ECO moved or adds.
 
 | Target | Limit | Measured | Check |
@@ -125,7 +127,8 @@ Closed:
   committed under `views/` and judged by `[[rebuilt]]`; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 3a8094d: 5 passed, 0 failed, 11 minutes).
+- CI passes in a clean clone with an empty HOME (commit 5e871b8: 7 passed, 0 failed, 12 minutes,
+  with ECO 1's lock, design and bench).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench patches in
   `eco/`, the netlist edit, its own sign-off configuration with `[frozen]` and goals, and the
@@ -222,7 +225,7 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 11 minutes in a clean clone with an empty HOME on this machine at commit 3a8094d (5 passed,
+took 12 minutes in a clean clone with an empty HOME on this machine at commit 5e871b8 (7 passed,
 0 failed), mostly global placement; later commits change only the README and run records.
 
 | Command | What it does |
