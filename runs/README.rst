@@ -257,7 +257,8 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
        2cefd20 (its sign-off: SIGNOFF PASS): netlist edit of 82 cells, route with the other nets
        held, six timing-ECO rounds (one repair), final, GDS, views, hand-off; ECO sign-off 29 passed
        and ``record`` without a row, then with ``--record`` SIGNOFF PASS (30 passed, ``rebuilt`` 4 of 4,
-       ``frozen`` 7 of 7); every own check passed
+       ``frozen`` 7 of 7), and ``--release`` at 5e871b8 SIGNOFF PASS (31 passed); every own check
+       passed
      - 23.7
      - 0
      - 5.4 (FF)

@@ -32,8 +32,10 @@ configuration `signoff/vesoul_rf_eco1.toml` with a `[frozen]` table against the 
 database. Its views are committed under `views/release-1.1/`. Release 1.1 is **not yet declared**:
 run eco1-1 (runs/eco1-1.rst) built and judged it in stages from a rebuilt release 1.0 database,
 where both configurations ended with **SIGNOFF PASS** (the ECO's with `--record`: 30 passed,
-`frozen`, `goals` and `rebuilt` among them) and every own check passed. The one-piece `make signoff`
-that builds and judges both releases from an empty build folder at one commit has not run.
+`frozen`, `goals` and `rebuilt` among them) and every own check passed. `signoff run --release` on
+the ECO configuration at commit 5e871b8 then passed too (31 passed, `record` 22 of 22), with nothing
+open. The one-piece `make signoff` that builds and judges both releases from an empty build folder
+at one commit has not run.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
