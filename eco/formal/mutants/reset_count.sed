@@ -1,0 +1,1 @@
+/^      age_q <= 16'd0;$/d

@@ -1,0 +1,1 @@
+/^      aged_q <= 4'd0;$/d
