@@ -406,7 +406,7 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
      - Open: the rounds should stop when a round changes no cell. It is a flow change, so it waits
        for the next one-piece run. Until then the one pin that the repair cannot improve stays
        1.3% inside its slew limit.
-     - Run route-8's ECO log (rounds 4 to 6).
+     - Run route-8's ECO log (rounds 4 to 6); runs eco1-1 and eco1-2 (ECO 1's rounds 3 to 6).
    * - W1
      - Copying the changed registers' fan-in cones from the patched RTL's synthesis would bring a
        second grant. Each age count restarts when its head commits, and a bank's commit is the
@@ -422,9 +422,9 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
        AND2 rebuilds it from the term's two functional inputs. ``head_full_q``'s D becomes its
        released D net ORed with the aged flag's next value. The patched RTL's synthesis serves
        only as the equivalence reference.
-     - Run eco1-1: equivalence of the ECO's netlist against the patched RTL's synthesis (6 of 6
-       items, ``vesoul_rf-eco1`` sign-off), [frozen] 7 of 7 with 84 cells added and none removed,
-       resized or moved. A trial that took the first net holding the merge flop as the commit
+     - Runs eco1-1 and eco1-2: equivalence of the ECO's netlist against the patched RTL's synthesis
+       (6 of 6 items, ``vesoul_rf-eco1`` sign-off), [frozen] 7 of 7 with 84 cells added and none
+       removed, resized or moved. A trial that took the first net holding the merge flop as the commit
        failed equivalence in banks 1 and 3, which is how the folded term was found.
    * - W2
      - The plan skipped an aged write only for an older read. W (warp 3, r8) and request C reading
@@ -435,11 +435,14 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
      - An aged write keeps the released write hold, which covers reads accepted at the same and
        earlier edges.
      - ``+test=write_age`` checks the values of a same-edge read and write of one row while the
-       write waits under a stream of reads. The case itself cannot be reached at the ports,
-       because the request queue holds four requests, so the read is issued within ten cycles,
-       before the write ages. The hold of an aged write is therefore covered by the pipeline model
-       instead: with the age limit at 2, a variant whose aged head ignores its hold is caught
-       ("held write committed", ``make eco1-model``).
+       write waits under a stream of reads. The case itself has not been reached at the ports: the
+       request queue holds four requests and sets drain in order, and the longest hold found (run
+       mutants-eco1-1, a directed stimulus) lasted 11 of the 16 edges that ageing needs, with the
+       read issued 13 cycles after acceptance. Bounded model checks of the block stopped
+       undecided, so unreachability is not proved. The hold of an aged write is covered by the
+       pipeline model instead: with the age limit at 2, a variant whose aged head ignores its hold
+       is caught ("held write committed", ``make eco1-model``). ``make eco1-mutant-proof`` proves
+       that a flag lasting one cycle could show at the ports only in this state.
    * - W3
      - The age state survived a core reset. The count restarted only when a write became the
        head, and the aged flag cleared only on a commit. A core reset that drops an aged head
@@ -449,5 +452,5 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
      - The counts and flags clear on core reset and whenever the queue shows no head.
      - ``+test=write_age`` (a core reset while a head is aged, then a write and a read in the first
        cycle after it, every set at 4 cycles) and the four-state reset check on the ECO's netlist
-       (``make xcheck-netlist``), both passed in run eco1-1. The netlist check was seen to fail on
+       (``make xcheck-netlist``), both passed in runs eco1-1 and eco1-2. The netlist check was seen to fail on
        an ECO netlist whose ``age_q[3]`` has its D pin tied to its own QN.

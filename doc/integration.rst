@@ -14,13 +14,13 @@ so that a later run can replace them. Figures that depend on the SRAMs rest on t
 their single typical timing view and the specification's 12 mW per macro, so they are estimates.
 
 Release 1.1 (ECO 1, the write age limit) keeps the ports, pins, outline, placement and clock tree of
-release 1.0 and adds 84 cells in the centre channel (run eco1-1). Its LEF is the same as release
-1.0's, and its Liberty files (``views/release-1.1/``) differ only in their timing tables, pin
-capacitances and area. What changes for the shader core is the write completion bound (Vesoul-RF
-interface, Write completion) and the scan chain lengths below. In run eco1-1 the clock, power and IR
-figures of this page are unchanged at their rounding. The cells are 70,710, setup at SS is +23.7 ps,
-hold is +15.5 ps at SS, +12.0 ps at TT and +5.4 ps at FF (now at a ``wb_data`` input), and
-``core_clk``'s port skew is 29.8 ps at SS.
+release 1.0 and adds 84 cells in the centre channel (runs eco1-1 and eco1-2, the second its
+sign-off). Its LEF is the same as release 1.0's, and its Liberty files (``views/release-1.1/``)
+differ only in their timing tables, pin capacitances and area. What changes for the shader core is
+the write completion bound (Vesoul-RF interface, Write completion) and the scan chain lengths below.
+In both runs the clock, power and IR figures of this page are unchanged at their rounding. The
+cells are 70,710, setup at SS is +23.7 ps, hold is +15.5 ps at SS, +12.0 ps at TT and +5.4 ps at FF
+(now at a ``wb_data`` input), and ``core_clk``'s port skew is 29.8 ps at SS.
 
 .. list-table::
    :header-rows: 1

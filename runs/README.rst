@@ -266,3 +266,20 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 10,142 (sign-off cell area; release 1.0 rebuild 10,128)
      - `eco1-1 <eco1-1.rst>`_
+   * - eco1-2
+     - 44fb2a6 with ``eco/eco1-rtl.patch``
+     - one ``make signoff`` at ab0d41c from an empty build folder, 12 threads: release 1.0 and ECO 1
+       built and judged (SIGNOFF PASS for both, 28 and 29 passed, every own check passed), then
+       ``--release`` on the ECO configuration at ab0d41c (SIGNOFF PASS); both databases equal to
+       run eco1-1's in content (release 1.1)
+     - 23.7
+     - 0
+     - 5.4 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 10,142 (sign-off cell area; release 1.0 10,128)
+     - `eco1-2 <eco1-2.rst>`_
+
+Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,
+`bist-2 <bist-2.rst>`_), the own checks (`own-checks <own-checks.rst>`_) and the model checks of
+release 1.1's age logic against hand mutants (`mutants-eco1-1 <mutants-eco1-1.rst>`_).

@@ -20,8 +20,8 @@ record) and with every own check passed. Run release-1 (runs/release-1.rst) is
 the committed views judged against those just built: **SIGNOFF PASS** (30 checks passed, `rebuilt`
 and `record` among them; not applicable: frozen, antenna, levels, faults), with nothing open. The
 release's RTL, flow and views are unchanged since: `make signoff` still builds its database first,
-and in run eco1-1 a rebuild from an empty build folder repeated run route-8's figures and passed
-`signoff run` again (30 passed, `rebuilt` 4 of 4).
+and in runs eco1-1 and eco1-2 rebuilds from an empty build folder repeated run route-8's figures
+and passed `signoff run` again (`rebuilt` 4 of 4 in both).
 
 Release 1.1 adds a write age limit (ECO 1): the head of a bank's write queue that has not committed
 for 16 cycles competes like the head of a full queue, so a lone write under a stream of reads of its
@@ -29,13 +29,16 @@ bank commits within 19 cycles of acceptance (doc/spec.rst, Write age limit). It 
 the release 1.0 database at named cut points (`flow/eco1_edit.tcl`, 82 cells), with the RTL, bench
 and model changes as patches in `eco/` that `make eco1-src` applies to a copy, and its own sign-off
 configuration `signoff/vesoul_rf_eco1.toml` with a `[frozen]` table against the release 1.0
-database. Its views are committed under `views/release-1.1/`. Release 1.1 is **not yet declared**:
-run eco1-1 (runs/eco1-1.rst) built and judged it in stages from a rebuilt release 1.0 database,
-where both configurations ended with **SIGNOFF PASS** (the ECO's with `--record`: 30 passed,
-`frozen`, `goals` and `rebuilt` among them) and every own check passed. `signoff run --release` on
-the ECO configuration at commit 5e871b8 then passed too (31 passed, `record` 22 of 22), with nothing
-open. The one-piece `make signoff` that builds and judges both releases from an empty build folder
-at one commit has not run.
+database. Its views are under `views/release-1.1/`. Release 1.1 is commit ab0d41c, signed off by
+run eco1-2 (runs/eco1-2.rst): one `make signoff` at that commit in a clean clone that began with an
+empty build folder, at 12 threads (3 h 25 min, peak 40.1 GB). It built release 1.0 and the ECO and
+judged both: **SIGNOFF PASS** for `vesoul_rf` (28 passed) and for `vesoul_rf-eco1` (29 passed,
+`frozen` 7 of 7, `goals` 9 of 9, `rebuilt` 4 of 4), and every own check of both passed. The clone
+had no lock folder and `--record` writes the figures rather than comparing them, so those two
+checks were made apart: `signoff run --only lock` passed on both configurations, the clone's
+`runs/signoff.csv` came out unchanged byte for byte, and `signoff run signoff/vesoul_rf_eco1.toml
+--release` at ab0d41c on run eco1-2's databases passed with nothing open (31 passed, `record` 22 of 22). Both
+databases equal in content those of run eco1-1, which built and judged the ECO in stages.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
@@ -82,13 +85,13 @@ checks come from run route-8's `make signoff` (commit ffa647f) on the same datab
 | Memory BIST on the final netlist | both starts pass, a stuck bit fails | pass at SS and FF (runs/bist-2.rst) | `make bist-netlist` |
 | Committed views equal those just built, figures as recorded | equal, within 2% | LEF and Liberty at SS, TT and FF equal, 4 of 4; 21 of 21 main figures within 2% of `runs/signoff.csv` | `signoff` rebuilt, record |
 
-### Release 1.1 (ECO 1), run eco1-1
+### Release 1.1 (ECO 1), runs eco1-2 and eco1-1
 
-Sign-off figures come from `signoff run signoff/vesoul_rf_eco1.toml --record` at commit 13ca455
-(SIGNOFF PASS, 30 passed) on run eco1-1's ECO database, which the ECO scripts of commit 4229301
-built from run eco1-1's rebuild of release 1.0; those scripts are unchanged since. Own checks
-come from `make eco1-signoff-own` on the same database. Every release 1.0
-target holds with the figures below; the rows list those that the ECO moved or adds.
+Sign-off figures come from run eco1-2's `signoff run signoff/vesoul_rf_eco1.toml` inside `make
+signoff` at commit ab0d41c (SIGNOFF PASS, 29 passed) and its `--release` run at the same commit,
+and own checks from the same `make signoff`. They equal those of run eco1-1, whose databases are
+the same in content. Every release 1.0 target holds with the figures below; the rows list those
+that the ECO moved or adds.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -134,8 +137,11 @@ Closed:
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench patches in
   `eco/`, the netlist edit, its own sign-off configuration with `[frozen]` and goals, and the
-  ECO's own checks in `make signoff`. In run eco1-1 every check of both configurations passed
-  but the ECO's first `record`, and every own check passed on the ECO's database.
+  ECO's own checks in `make signoff`.
+- Release 1.1: the one-piece `make signoff` from an empty build folder at commit ab0d41c (run
+  eco1-2) gave SIGNOFF PASS on both configurations with every own check passed, and `signoff run
+  --release` on the ECO configuration passed with nothing open. The age-limit weakness of release
+  1.0 is closed in release 1.1.
 
 RTL freeze: the RTL is frozen as it stands at commit 44fb2a6, the RTL of every run since place-4.
 No report of the routed design asked for an RTL change. A later RTL change needs a reason from a
@@ -152,19 +158,25 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
 - Nets that the ECO itself creates are timed without wire until the next round, since the repair
   reads the extracted SPEF (row E3). Run route-8 needed four rounds; a round limit of 6 leaves two
   in hand.
-- Release 1.1 is not declared. Run eco1-1 built and judged it in stages in one build folder; the
-  one-piece `make signoff` from an empty build folder at one commit, which builds and judges both
-  releases (about 3 h 40 min on this machine by the stage times of run eco1-1), has not run.
 - In release 1.0 a write with no age limit can wait while reads of other rows keep its bank busy.
   Values at the ports stay correct, but a core reset can drop such a write long after its
   acceptance (doc/spec.rst, ordering model). Release 1.1 closes this; release 1.0 keeps it.
 - Design review row W2 (an aged write must still wait for a read of its row accepted at the same
-  edge) cannot be reached at the ports: the request queue holds four requests, so such a read is
-  issued within ten cycles, before the write ages. `+test=write_age` checks the values of a
-  same-edge read and write, and the pipeline model catches a variant whose aged head ignores its
-  hold, but no bench run reaches the state. Of seven mutations of the age logic made by hand, the
-  bench caught four; the other three (the count's and the flag's resets, a flag that lasts one
-  cycle) were not seen at the ports.
+  edge) has not been reached at the ports, and its unreachability is not proved. The request queue
+  holds four requests and sets drain in order, so the read is issued before the write ages in every
+  case we found, but the margin is smaller than this README stated before ("within ten cycles"): a
+  directed stimulus held a write for 11 of the 16 edges that ageing needs, with the same-edge read
+  issued 13 cycles after acceptance, and bounded model checks of the block stopped undecided (run
+  mutants-eco1-1). `+test=write_age` checks the values of a same-edge read and write, and the
+  pipeline model catches a variant whose aged head ignores its hold.
+- Three hand mutations of the age logic pass the bench: the count and the flag each without its
+  core reset, and a flag that lasts one cycle. `make eco1-mutant-proof` (run mutants-eco1-1)
+  proves on the patched write buffer that the two reset mutants are equivalent at every output,
+  since a core reset clears every head and the age state matters only while a head is shown. The
+  one-cycle flag changes only `head_urgent`, and only while an aged head waits without committing
+  in a queue that is not full. In the block that is an aged head still held by a read of its row
+  (the W2 state above) or the read cycle of a partial write, whose merge cycle ignores the flag, so
+  this mutant can show at the ports only through the W2 state.
 - Release 1.1's 20 new scan flops went to the two chains nearest to them, which are 798 and 799
   flops long against 788 and 789, so a full load takes ten cycles more (1.3%).
 - `make eco1-model` carries the release's listed miss (the `wb_ready` credit variant passes, so the
@@ -172,8 +184,8 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
 - With `--seed 2` the mutants check on the patched RTL draws 25 of 30 caught (26 needed); the eight
   survivors are all in release 1.0 logic (BIST, APB handshake, write-queue hold decode). The
   default draw, which sign-off uses, catches 29 of 30.
-- The ECO's timing rounds ran five idle rounds in run eco1-1 (14 minutes), the fault of row E4 in
-  `flow/eco_rounds.sh`, which is a release 1.0 script and stays as it is.
+- The ECO's timing rounds ran five idle rounds in runs eco1-1 and eco1-2 (about 14 minutes), the
+  fault of row E4 in `flow/eco_rounds.sh`, which is a release 1.0 script and stays as it is.
 - The SRAM model treats an unknown enable as off, so the four-state checks would not show an
   unknown macro enable.
 - `make model` has one listed miss: the variant in which `wb_ready` gives credit for a write that
@@ -216,7 +228,8 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
 
 Tools: the machine's `signoff` command, which is the project's sign-off and is required;
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform; Yosys; Verilator;
-Icarus Verilog; KLayout; Python 3; `patch`. `make model` also needs rumur (Debian package `rumur`), and
+Icarus Verilog; KLayout; Python 3; `patch`. `make model` also needs rumur (Debian
+package `rumur`), `make eco1-mutant-proof` SymbiYosys with Yices, and
 `scripts/ir_map.py` needs matplotlib. The stages take `THREADS` (default 4); runs route-3 to
 route-8 used 12, and a stage repeats exactly only at the same count (run route-8, on another
 machine, repeated run route-7's figures through detailed route and the first three ECO rounds). Each stage writes its wall
@@ -240,11 +253,12 @@ took 12 minutes in a clean clone with an empty HOME on this machine at commit 5e
 | `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF and Liberty files into `views/` |
 | `make view-check` | each hand-off Liberty against flat timing of the final database at its corner, and the pins of LEF, Liberty and netlist (`make view-check-negative` shows it failing on planted faults) |
 | `make bist-netlist` | memory BIST from APB, from the test port and with a stuck SRAM bit, on the routed netlist with SDF delays at SS and FF (12 minutes in run route-8) |
-| `make signoff` | both releases from a clean checkout: release 1.0 to GDS and its hand-off views, then beside each other its `signoff run` and own checks and ECO 1's build, `signoff run` and own checks; a summary of both (release 1.0 alone took 2 h 27 min in run route-8 at 12 threads, outside CI; `SIGNOFF_ARGS` passes options such as `-j 12`, `OWN_THREADS` (default 4) the own checks' threads) |
+| `make signoff` | both releases from a clean checkout: release 1.0 to GDS and its hand-off views, then beside each other its `signoff run` and own checks and ECO 1's build, `signoff run` and own checks; a summary of both (3 h 25 min for both in run eco1-2 at 12 threads, peak 40.1 GB, outside CI; `SIGNOFF_ARGS` passes options such as `-j 12`, `OWN_THREADS` (default 4) the own checks' threads) |
 | `make eco1-src eco1-synth` | ECO 1's patched copy under `build/eco1/src` (and `build/eco1/design.json`), and the patched RTL's synthesis, the equivalence reference |
 | `make eco1-layout eco1-handoff` | the netlist edit on the release database, its route and fill, the timing ECO rounds, final database, GDS and views under `build/eco1/flow`, and the hand-off views under `build/eco1/handoff`; `make eco1-handoff-commit` copies LEF and Liberty into `views/release-1.1/` |
 | `make eco1-signoff` | ECO 1's build, `signoff run signoff/vesoul_rf_eco1.toml` and its own checks (`eco1-signoff-own`) |
 | `make eco1-model eco1-model-trace` | the models' runs with the age rule, and the bench traces of the patched copy against the cycle model |
+| `make eco1-mutant-proof` | model checks (SymbiYosys, Yices) of the patched write buffer against three hand mutants of its age logic and a bad one that must fail (18 minutes at four processes in run mutants-eco1-1, outside CI) |
 | `make xcheck-netlist` | four-state reset check on a gate netlist (`XCHECK_NETLIST`), with the ECO's testbench by default |
 | `make eco1-picture` | the ECO's layout picture with its new cells outlined, and a close view of them |
 | `make clock-report` | `core_clk` insertion and skew at SS and FF, against 350 ps and 80 ps |
