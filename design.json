@@ -32,9 +32,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed",
+      "+test=directed,latency",
       "+test=order",
-      "+test=latency",
       "+test=sustained",
       "+test=virus",
       "+test=partial",
@@ -43,7 +42,8 @@
       "+test=bist_apb +sram_fault=u_bank2/u_sram_hi +sram_fault_bit=77 +sram_fault_value=1 +sram_fault_addr=0 +sram_fault_from_ns=12500",
       "+test=bist_port +sram_fault=u_bank0/u_sram_lo +sram_fault_bit=200 +sram_fault_value=0 +sram_fault_from_ns=14000",
       "+test=apb",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=write_age"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,11 +10,12 @@ the cycle after its acceptance from registered state instead of from the pins. R
 from the review of the clock tree built by our own scripts in place of the tree builder's (run
 cts-3), and row C7 from the first routed sign-off run (run route-2). Rows C8 to C10 come from the
 routed runs and their records (run route-4). Rows P1 to P3 come from reading the sign-off IR
-output and the flow after run route-4 (run ir-3). Rows H1 to H3 come from reading the Makefile, the
+output and the flow after run route-4 (run ir-3). Rows V1 to V3 come from reading the Makefile, the
 views script and the constraints against the hand-off that the specification names. Coverage that
 has not yet run is marked planned. Rows E1 and E2 come from the closure's first one-piece run
 (run route-6), row E3 from the ECO rounds of run route-7 and row E4 from those of run route-8.
-Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1).
+Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1). Rows H1 to H4
+come from the review of the hold and power recovery of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
      - The lock is in ``signoff/vesoul_rf.limits.toml``.
      - ``signoff run --only lock,design,bench,placement,goals`` on run route-4's final database:
        lock 2 of 2, goals 5 of 5 (die 69,072 um2).
-   * - H1
+   * - V1
      - The constraints are not portable: ``constraints/common.sdc`` sources a helper from the
        installed sign-off tool's folder to place the port delays at the mean clock arrival, and
        ``make views`` copied the SDCs as they stood, so a chip team reading them would lack that
@@ -337,7 +338,7 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
      - ``make handoff`` on run route-4's final database: the three SDCs stand alone and give every
        port the project SDC's slack at SS within 0.01 ps. Run route-8's ``make handoff`` passed
        the same check on the signed-off database.
-   * - H2
+   * - V2
      - Views were missing: ``make views`` wrote Liberty at SS and FF and the LEF abstract, with no
        TT Liberty, no hand-off netlist and no SPEF named as a view, and nothing checked that the
        views agree with the block's own timing.
@@ -352,7 +353,7 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
        three planted faults. On run route-8's signed-off database the view check passes at SS, TT
        and FF; its LEF and Liberty files are committed with ``[[rebuilt]]`` entries, which the
        release run judges.
-   * - H3
+   * - V3
      - The memory BIST passed on the final netlist only inside sign-off's gate simulation, and no
        run record showed that simulation for the hand-off.
      - minor
@@ -416,7 +417,7 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
        Replacing the macro inputs too would rebuild the grant, the row multiplexers and the buffer
        trees of all eight macros, without their hold buffers.
      - high
-     - The ECO is a netlist edit at named cut points (``flow/eco1_edit.tcl``). Each count restarts
+     - The ECO is a netlist edit at named cut points (``flow/eco1_edit.tcl`` at commit ab0d41c). Each count restarts
        from the bank's functional write enable, taken ahead of its buffers and of the BIST
        multiplexer. In banks 1 and 3 synthesis folded it into the multiplexer's AND term, so one
        AND2 rebuilds it from the term's two functional inputs. ``head_full_q``'s D becomes its
@@ -441,7 +442,7 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
        read issued 13 cycles after acceptance. Bounded model checks of the block stopped
        undecided, so unreachability is not proved. The hold of an aged write is covered by the
        pipeline model instead: with the age limit at 2, a variant whose aged head ignores its hold
-       is caught ("held write committed", ``make eco1-model``). ``make eco1-mutant-proof`` proves
+       is caught ("held write committed", ``make model``). ``make mutant-proof`` proves
        that a flag lasting one cycle could show at the ports only in this state.
    * - W3
      - The age state survived a core reset. The count restarted only when a write became the
@@ -454,3 +455,44 @@ Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1)
        cycle after it, every set at 4 cycles) and the four-state reset check on the ECO's netlist
        (``make xcheck-netlist``), both passed in runs eco1-1 and eco1-2. The netlist check was seen to fail on
        an ECO netlist whose ``age_q[3]`` has its D pin tied to its own QN.
+   * - H1
+     - The plan set the SRAM clock offset at SS, but SRAM-input hold binds at FF. The worst FF hold
+       of release 1.1 is +5.4 ps, from ``u_wb_buffer.g_slot[4].data_q[174]`` to ``wd_in[174]`` of
+       bank 2's low SRAM, while the worst SS hold is +15.9 ps. The tree is 0.72 times as long at
+       FF, but the SRAM's 50 ps hold comes from its one typical view at every corner, so an offset
+       of 30 to 50 ps at SS is only 22 to 36 ps at FF and most write-data bits would keep one to
+       three cells.
+     - high
+     - The offset is set and measured at FF, and the goal is at most half of release 1.1's own
+       count of hold-fixing cells.
+     - Planned: the tree stage with the new schedule, its hold cells counted by class before a
+       route starts, against the count of release 1.1's final database.
+   * - H2
+     - The skew window leaves about 40 ps for the offset at SS. In run route-8 the latest sink
+       arrives at 308.8 ps at SS, so no sink may arrive before 228.8 ps, and the earliest SRAM pin
+       is at 269.3 ps. Some launching registers are port registers, which must stay within
+       47.2 ps of their mean arrival of 280.5 ps, so a fixed lead of 30 to 50 ps on every
+       launcher would give 89 to 109 ps of skew.
+     - high
+     - The SRAMs move as far as the 80 ps window over every sink allows, and the latest branch
+       (the collector registers) is brought earlier to widen it. Port registers keep their
+       arrival.
+     - Planned: ``make clock-report`` over every sink at SS and FF on the tree stage and the final
+       database, and sign-off's port skew.
+   * - H3
+     - A spare flop fails the project's scan check and can stop the tree builder.
+       ``scripts/check_floorplan.py`` fails on any flop outside a chain, and a dont_touch flop
+       placed before ``apb_clk``'s tree is built stops the tree builder (ODB-0370).
+     - high
+     - Spares are placed after both trees, and the own checks count ``spare_*`` cells apart from
+       the logic, the flops and the chains.
+     - Planned: the scan and floorplan checks pass with the spares and fail once on a planted
+       spare wired into the logic; a check of the spares on the final database.
+   * - H4
+     - The hold-cell baseline came from the wrong database. The 5,408 cells were counted at
+       placement in run cts-3, before the port buffers, the hold repair at global route and the
+       ECO rounds, and no count of the released database was recorded.
+     - low
+     - Release 1.1's final database (run eco1-2) is counted first, by class, and the cell, area
+       and power goals are set against it.
+     - Planned: that count, with the power by group, as a run record.

@@ -15,12 +15,17 @@ their single typical timing view and the specification's 12 mW per macro, so the
 
 Release 1.1 (ECO 1, the write age limit) keeps the ports, pins, outline, placement and clock tree of
 release 1.0 and adds 84 cells in the centre channel (runs eco1-1 and eco1-2, the second its
-sign-off). Its LEF is the same as release 1.0's, and its Liberty files (``views/release-1.1/``)
-differ only in their timing tables, pin capacitances and area. What changes for the shader core is
+sign-off). Its LEF is the same as release 1.0's, and its Liberty files (committed at its release
+commit, ab0d41c, under ``views/release-1.1/``) differ only in their timing tables, pin capacitances and area. What changes for the shader core is
 the write completion bound (Vesoul-RF interface, Write completion) and the scan chain lengths below.
 In both runs the clock, power and IR figures of this page are unchanged at their rounding. The
 cells are 70,710, setup at SS is +23.7 ps, hold is +15.5 ps at SS, +12.0 ps at TT and +5.4 ps at FF
 (now at a ``wb_data`` input), and ``core_clk``'s port skew is 29.8 ps at SS.
+
+Release 1.2 is a new implementation of release 1.1's function, a drop-in for it with the same LEF,
+ports, outline and function, built anew with the SRAM clocks scheduled early and with spare cells.
+It is in progress: until it is signed off, the figures of this page are those of releases 1.0 and
+1.1, and HEAD's ``views/`` holds only the LEF, which is the same for all three.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +51,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view from the final database of the flow into ``build/handoff/``.
-The LEF and the three Liberty files are also committed under ``views/``, so that the core can be
-assembled without running the flow. Each committed file says in its first line that it is
+The LEF and the three Liberty files of each release are also committed under ``views/`` at its
+release commit, so that the core can be assembled without running the flow. Each committed file says in its first line that it is
 generated.
 
 .. list-table::

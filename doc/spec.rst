@@ -13,14 +13,15 @@ interface description (Vesoul-RF interface). This document is the design behind 
 power plans and the sizes they were derived from. The design review table (Vesoul-RF design review) lists the faults found
 in the plan and where each fix lives.
 
-RTL freeze: the RTL (``rtl/``) is frozen as it stands at commit 44fb2a6, the RTL of the first
-whole sign-off run of the routed design (run route-2). A later change to it needs a reason from a
-report, a review or a failing test, written in its commit.
+RTL freeze: the RTL (``rtl/``) was frozen at commit 44fb2a6, the RTL of the first whole sign-off
+run of the routed design (run route-2). The only change since is the write age limit of release
+1.1. A later change needs a reason from a report, a review or a failing test, written in its commit.
 
-Releases: release 1.0 is the RTL in ``rtl/`` and the database that ``make signoff`` builds from it.
-Release 1.1 adds the write age limit as ECO 1 on that database (`Write age limit (release 1.1)`_).
-Its RTL, bench and model changes are the patches in ``eco/``, applied to a copy, and ``rtl/`` stays
-as released. Where a rule below differs between the two, the text names the release.
+Releases: release 1.0 (commit 42dc8a1) is the first signed-off database. Release 1.1 (commit
+ab0d41c) added the write age limit (`Write age limit (release 1.1)`_) as an ECO on that database.
+Release 1.2 is a new implementation of release 1.1's function from its RTL, which ``rtl/`` now
+holds, with the clock schedule and spare cells of `Hold and power recovery (release 1.2)`_. Where a
+rule below differs between releases, the text names the release.
 
 
 Block overview
@@ -335,8 +336,8 @@ has no age limit: it commits when its bank has a cycle that no read wants, or wh
 or a second write to its bank arrives. Nothing at the ports can see the wait, but it means that a
 write accepted long before a core reset may still be dropped by it. Release 1.1 adds the age limit.
 
-For release 1.1 the pipeline model keeps an age count for each bank's head (``AGE_LIMIT``, with 0
-giving the release 1.0 arbiter), and ``make eco1-model`` repeats the runs above on the patched copy.
+Since release 1.1 the pipeline model keeps an age count for each bank's head (``AGE_LIMIT``, with 0
+giving the release 1.0 arbiter), and ``make model`` runs the checks above with it.
 The focus runs use the specified limit of 16. The runs limited to seven offers use a limit of 2,
 because with one row per bank a head there waits only for the reads that hold it, never more than
 four edges, so a limit of 16 would never be reached and an aged head would never meet its hold. At
@@ -593,12 +594,9 @@ and never end on a synchronizer's first stage. The flow's constraints leave ``sc
 hold repair sees the shift paths through the clock gates, and each sign-off mode sets its own case
 analysis.
 
-Release 1.1 adds 20 scan flops (the age counts and aged flags). Each goes into the shorter of the
-chains that pass within 15 um of its bank's ``head_full_q``, ahead of that chain's nearest flop, so
-the new scan wires stay a few microns long. Only chains 4 and 5 pass that close, and they take 10
-each, which makes them 798 and 799 flops long against 788 and 789. A full load then takes 799
-cycles, ten more than in release 1.0 (1.3%). Spreading the flops over all 16 chains would keep them
-within one flop of each other but would need two scan wires of up to 300 um for each far chain.
+Release 1.1 added 20 scan flops (the age counts and aged flags) as an ECO, into the two chains
+nearest to them, which became 798 and 799 flops long. Release 1.2 stitches all 12,685 flops after
+placement again, so the core chains are balanced as in release 1.0.
 
 
 Cells and area
@@ -658,6 +656,20 @@ about 3,800 crossbar and 400 collector cells per half). Two entries land nearer 
 ``COLLECTOR_ENTRIES`` is 2. One entry is accepted by the customer but misses the sustained target
 (about 0.76 sets per cycle in the cycle model), so it is not used. The area grows with the cell
 count, and the outline is sized from the synthesized area at 46%, so utilization holds.
+
+Spare cells
+^^^^^^^^^^^
+
+From release 1.2 the block carries spare cells, so that a functional fix after tape-out needs only
+new metal. After both clock trees are built, a group of spares is placed on a grid of at most 30 um
+pitch over the standard-cell rows. Each group holds two ``NAND2xp33``, two ``NOR2xp33``, two
+``INVx1``, one ``BUFx2``, one ``AOI22xp33``, one ``OAI22xp33`` and one ``DFFHQNx1``, all RVT, with
+every input tied to the group's ``TIELOx1`` and every output open. The cells are named
+``spare_<column>_<row>_<cell>`` and set dont_touch, so no repair step sizes or removes them, and
+they are in no scan chain and on no clock tree. They come after the trees because a dont_touch flop
+stops the tree builder. The cell, area and Vt figures of our own checks count them apart from the
+logic, and the scan checks expect their flops outside the chains. The list of groups with their
+places is a hand-off view (doc/integration.rst, Spare cells).
 
 
 Floorplan
@@ -859,6 +871,27 @@ and the SRAM clocks arrive with their read registers.
 
 Skew is held to 80 ps over every sink, the macros included. ``apb_clk`` has a small tree in the south
 band, built by the tree builder, with 45 sinks. In ``shift`` both clocks come from their own pins at 10 ns.
+
+Hold and power recovery (release 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In releases 1.0 and 1.1 the SRAM clock pins arrive with their read registers, and so later than
+most of the write-queue, arbiter and BIST registers that launch into them. Every SRAM input must
+be held 50 ps after the SRAM's clock edge, plus 8 ps of uncertainty, and the SRAM's one typical
+view gives the same 50 ps at every corner, while the tree is about 28% faster at FF than at SS.
+Hold therefore binds at FF, and the hold repair put one to five delay cells on nearly every SRAM
+input. Those cells switch with the write data in the power virus.
+
+Release 1.2 feeds each SRAM's clock from a tap of the tree that puts its pin ahead of the
+registers that launch into it, as far as the 80 ps skew window over every sink allows, and brings
+the latest branch (the collector registers) earlier to widen that window. The offset is set and
+measured at FF, where hold binds. The port registers stay at their old arrival, within the port
+skew limit, so the port budgets are unchanged. Paths into the SRAMs lose the offset at setup at SS
+and paths out of them gain it. The merge of a partial write starts and ends at the same SRAM clock
+pin, so it is unaffected.
+
+Release 1.2 also carries spare cells for metal-only fixes, placed after both trees
+(`Spare cells`_ under Cells and area).
 
 
 Power plan

@@ -8,8 +8,8 @@ SIGNOFF_OUT = $(BUILD)/signoff/vesoul_rf
 SIGNOFF_STEPS_DIR = $(BUILD)/signoff/steps
 # extra arguments of the signoff command, such as -j 12 --record
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = build signoff clock-report scan-sim xcheck check-floorplan check-cells view-check \
-	bist-netlist
+SIGNOFF_STEPS = build signoff clock-report scan-sim xcheck xcheck-netlist check-floorplan check-cells \
+	view-check bist-netlist
 
 .PHONY: check-cells
 
@@ -34,17 +34,12 @@ OWN_THREADS ?= 4
 
 .PHONY: signoff-run signoff-own
 
-# Release 1.0 and ECO 1 (release 1.1, mk/eco1.mk). Once the release is built, its sign-off and
-# own checks run beside the ECO's build, sign-off and own checks.
 signoff:
-	rm -rf $(SIGNOFF_STEPS_DIR) $(ECO1_STEPS_DIR)
+	rm -rf $(SIGNOFF_STEPS_DIR)
 	$(call signoff_step,build,$(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory handoff)
-	@$(MAKE) --no-print-directory -j3 signoff-run signoff-own eco1-signoff
-	@echo "== summary, release 1.0"; bash scripts/signoff_summary.sh $(SIGNOFF_STEPS_DIR) $(SIGNOFF_STEPS); \
-	release=$$?; echo "== summary, ECO 1 (release 1.1)"; \
-	bash scripts/signoff_summary.sh $(ECO1_STEPS_DIR) $(ECO1_STEPS); eco=$$?; \
-	if [ $$release -ne 0 ] || [ $$eco -ne 0 ]; then echo "sign-off not met"; exit 1; fi; \
-	echo "sign-off met: every step of both releases passed"
+	@$(MAKE) --no-print-directory -j2 signoff-run signoff-own
+	@bash scripts/signoff_summary.sh $(SIGNOFF_STEPS_DIR) $(SIGNOFF_STEPS) || { echo "sign-off not met"; exit 1; }
+	@echo "sign-off met: every step passed"
 
 signoff-run:
 	$(call signoff_step,signoff,signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
@@ -55,6 +50,7 @@ signoff-own:
 	$(call signoff_step,scan-sim,SCAN_NETLIST=$(FLOW_RESULTS)/vesoul_rf.v \
 		$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB))
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,xcheck-netlist,$(MAKE) --no-print-directory xcheck-netlist)
 	$(call signoff_step,check-floorplan,$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py \
 		--require-scan $(FLOW_BUILD)/2_floorplan.odb $(FINAL_DB))
 	$(call signoff_step,check-cells,$(OPENROAD) -python -no_init -exit scripts/check_cells.py $(FINAL_DB))

@@ -12,6 +12,7 @@ LANES = 16
 BANKS = 4
 REQUEST_QUEUE_DEPTH = 4
 WRITE_QUEUE_DEPTH = 2
+WRITE_AGE_LIMIT = 16
 FULL_MASK = (1 << 32) - 1
 
 
@@ -180,20 +181,24 @@ class Pipeline:
     write_ready: 'count' raises wb_ready only when every write queue holds at most one
     write after the edge; 'predict' also counts a read-merge-write finishing at the next edge.
     write_decode: 'registered' decodes a write's hold in the cycle after its acceptance edge, so
-    it competes from the second cycle on; 'pins' decodes it at acceptance from the wb_* pins."""
+    it competes from the second cycle on; 'pins' decodes it at acceptance from the wb_* pins.
+    age_limit: edges a head may wait before it competes at priority 2, with 0 for the release 1.0
+    arbiter."""
 
     def __init__(self, entries=2, release='issue', write_ready='count', with_data=False, seed=0,
-                 write_decode='registered'):
+                 write_decode='registered', age_limit=WRITE_AGE_LIMIT):
         self.entries = entries
         self.release = release
         self.write_ready = write_ready
         self.write_decode = write_decode
+        self.age_limit = age_limit
         self.with_data = with_data
         self.edge = 0
         self.queue = []
         self.requests = []
         self.write_queues = [deque() for _ in range(BANKS)]
         self.merge_second = [None] * BANKS
+        self.age = [0] * BANKS
         self.next_drain = 0
         self.req_ready = True
         self.wb_ready = True
@@ -203,6 +208,7 @@ class Pipeline:
         self.write_count = 0
         self.drained = []
         self.bank_busy = [0] * BANKS
+        self.longest_write_wait = 0
         self.trace = []
 
     # storage with unknown initial contents
@@ -246,6 +252,8 @@ class Pipeline:
         grants = []
         commits = []
 
+        heads = [queue[0] if queue and self.write_decoded(queue[0]) else None for queue in self.write_queues]
+
         # per-bank priority select
         for bank in range(BANKS):
             queue = self.write_queues[bank]
@@ -253,8 +261,9 @@ class Pipeline:
                 commits.append(self.merge_second[bank])
                 self.bank_busy[bank] += 1
                 continue
-            head = queue[0] if queue and self.write_decoded(queue[0]) else None
-            if head is not None and self.write_queue_full(queue) and not self.write_held(head):
+            head = heads[bank]
+            urgent = self.write_queue_full(queue) or self.write_aged(bank)
+            if head is not None and urgent and not self.write_held(head):
                 grants.append(('write', head))
                 self.bank_busy[bank] += 1
                 continue
@@ -300,9 +309,19 @@ class Pipeline:
         for write in commits:
             self.write_queues[write.bank].popleft()
             write.commit_edge = edge
+            self.longest_write_wait = max(self.longest_write_wait, edge - write.edge)
             for request in self.queue:
                 for read in request.reads:
                     read.holds.discard(write.number)
+
+        # head age, counted from the heads shown before this edge
+        committed = set(write.bank for write in commits)
+        for bank in range(BANKS):
+            if heads[bank] is None or bank in committed:
+                self.age[bank] = 0
+            else:
+                self.age[bank] = min(self.age[bank] + 1, self.age_limit)
+
         for bank in range(BANKS):
             for write in self.write_queues[bank]:
                 if self.write_decode == 'pins':
@@ -398,6 +417,9 @@ class Pipeline:
         if self.write_decode == 'pins':
             return len(queue) == WRITE_QUEUE_DEPTH
         return sum(1 for write in queue if write.edge < self.edge) == WRITE_QUEUE_DEPTH
+
+    def write_aged(self, bank):
+        return self.age_limit > 0 and self.age[bank] == self.age_limit
 
     def write_held(self, write):
         return bool(write.holds) or write.held_decode
@@ -495,16 +517,19 @@ def conflict_free_request(rng, tag):
 
 
 def predict(entries, seeds=4, sets=5000, release='issue', write_ready='count', write_rate=0.25,
-            write_decode='registered'):
+            write_decode='registered', age_limit=WRITE_AGE_LIMIT):
     rates = []
     worst = 0
+    write_wait = 0
     for seed in range(1, seeds + 1):
         rng = random.Random(seed)
-        pipeline = Pipeline(entries, release, write_ready, seed=seed, write_decode=write_decode)
+        pipeline = Pipeline(entries, release, write_ready, seed=seed, write_decode=write_decode,
+                            age_limit=age_limit)
         rate, latencies = run_stream(pipeline, sets, sustained_request, sustained_write, write_rate, rng)
         rates.append(rate)
         worst = max(worst, max(latencies))
-    return sum(rates) / len(rates), min(rates), worst
+        write_wait = max(write_wait, pipeline.longest_write_wait)
+    return sum(rates) / len(rates), min(rates), worst, write_wait
 
 
 def predict_conflict_free(entries, release='issue', write_ready='count', sets=2000, write_decode='registered'):
@@ -571,13 +596,19 @@ def main():
         return 0
 
     print('Sustained workload, write rate 0.25 per cycle, a quarter partial, 4 seeds x 5000 sets')
-    print('%-8s %-8s %-8s %-11s %10s %10s %12s' % ('entries', 'release', 'wb_ready', 'decode', 'sets/cycle', 'worst seed', 'max latency'))
-    choices = [('issue', 'count', 'registered'), ('issue', 'count', 'pins'), ('issue', 'predict', 'registered'),
-               ('drain', 'count', 'registered'), ('drain', 'predict', 'registered')]
-    for release, write_ready, write_decode in choices:
+    print('%-8s %-8s %-8s %-11s %9s %10s %10s %12s %11s' % (
+        'entries', 'release', 'wb_ready', 'decode', 'age limit', 'sets/cycle', 'worst seed', 'max latency',
+        'write wait'))
+    # age limit 0 is the release 1.0 arbiter
+    choices = [('issue', 'count', 'registered', WRITE_AGE_LIMIT), ('issue', 'count', 'registered', 0),
+               ('issue', 'count', 'pins', WRITE_AGE_LIMIT), ('issue', 'predict', 'registered', WRITE_AGE_LIMIT),
+               ('drain', 'count', 'registered', WRITE_AGE_LIMIT), ('drain', 'predict', 'registered', WRITE_AGE_LIMIT)]
+    for release, write_ready, write_decode, age_limit in choices:
         for entries in (1, 2, 3):
-            mean, low, worst = predict(entries, release=release, write_ready=write_ready, write_decode=write_decode)
-            print('%-8d %-8s %-8s %-11s %10.3f %10.3f %12d' % (entries, release, write_ready, write_decode, mean, low, worst))
+            mean, low, worst, write_wait = predict(entries, release=release, write_ready=write_ready,
+                                                   write_decode=write_decode, age_limit=age_limit)
+            print('%-8d %-8s %-8s %-11s %9d %10.3f %10.3f %12d %11d' % (
+                entries, release, write_ready, write_decode, age_limit, mean, low, worst, write_wait))
     print()
     print('Conflict-free stream, banks 0-2, writes to bank 3 at 0.25 per cycle')
     print('%-8s %-8s %-11s %10s %12s %12s' % ('entries', 'release', 'decode', 'sets/cycle', 'min latency', 'max latency'))

@@ -1,8 +1,9 @@
 // Bank arbiter and set tracker. Each cycle every bank goes to one access at most, taken in this
-// order: the second cycle of a read-merge-write, the head of a full write queue, the unread sources
-// of eligible requests (oldest first) and the head of any other write queue. A held candidate is
-// skipped. A request is eligible when its collector entry will be free at the edge its operands
-// land, which we work out one cycle ahead from a landing countdown kept for every undrained request.
+// order: the second cycle of a read-merge-write, the urgent head of a write queue (full or aged),
+// the unread sources of eligible requests (oldest first) and the head of any other write queue. A
+// held candidate is skipped. A request is eligible when its collector entry will be free at the
+// edge its operands land, which we work out one cycle ahead from a landing countdown kept for every
+// undrained request.
 module rf_bank_arbiter #(
   parameter ENTRIES = 2
 ) (
@@ -30,7 +31,7 @@ module rf_bank_arbiter #(
   output [2:0]             drained_early,
 
   input  [3:0]             write_valid,
-  input  [3:0]             write_full,
+  input  [3:0]             write_urgent,
   input  [3:0]             write_partial,
   input  [3:0]             write_held,
   input  [31:0]            write_row,
@@ -95,11 +96,11 @@ module rf_bank_arbiter #(
       end
 
       wire read_any = earlier[CANDIDATES];
-      wire write_urgent = write_full[bank] & ~write_held[bank];
+      wire write_first = write_urgent[bank] & ~write_held[bank];
       wire write_waiting = write_valid[bank] & ~write_held[bank];
 
-      assign take_write[bank] = ~merge_cycle[bank] & (write_urgent | (write_waiting & ~read_any));
-      assign take_read[bank] = ~merge_cycle[bank] & ~write_urgent & read_any;
+      assign take_write[bank] = ~merge_cycle[bank] & (write_first | (write_waiting & ~read_any));
+      assign take_read[bank] = ~merge_cycle[bank] & ~write_first & read_any;
       assign bank_grant[CANDIDATES*bank+CANDIDATES-1:CANDIDATES*bank] = first & {CANDIDATES{take_read[bank]}};
 
       wire write_access = merge_cycle[bank] | take_write[bank];

@@ -4,7 +4,11 @@
 // decode which unread sources in the request queue name its row (all of them were accepted no later
 // than the write) and load that hold at the following edge, so a write can take its bank from the
 // second cycle after acceptance. A write with an all-zero half mask is dropped at that decode.
-module rf_wb_buffer (
+// A head that has waited WRITE_AGE_LIMIT edges without committing is aged, and an aged head is
+// urgent like the head of a full queue until it commits.
+module rf_wb_buffer #(
+  parameter WRITE_AGE_LIMIT = 16
+) (
   input           clk,
   input           rst,
   input           scan_en,
@@ -26,7 +30,7 @@ module rf_wb_buffer (
 
   output          ready,
   output [3:0]    head_valid,
-  output [3:0]    head_full,
+  output [3:0]    head_urgent,
   output [3:0]    head_partial,
   output [3:0]    head_held,
   output [31:0]   head_row,
@@ -58,6 +62,8 @@ module rf_wb_buffer (
   reg [3:0] head_partial_q;
   reg [3:0] head_held_q;
   reg [31:0] head_row_q;
+  reg [15:0] age_q;
+  reg [3:0] aged_q;
   reg ready_q;
 
   wire [4095:0] slot_data;
@@ -168,6 +174,23 @@ module rf_wb_buffer (
     end
   end
 
+  // Head age. The count runs on every edge at which a shown head does not commit, and clears at a
+  // commit and while no head is shown. Once the flag is set the count is free to wrap.
+  localparam [3:0] AGE_LAST = WRITE_AGE_LIMIT - 1;
+  reg [3:0] age_run;
+  reg [15:0] age_next;
+  reg [3:0] aged_next;
+
+  always @* begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      age_run[bank] = head_valid_q[bank] & ~commit[bank];
+      age_next[4*bank +: 4] = age_run[bank] ? age_q[4*bank +: 4] + 4'd1 : 4'd0;
+      aged_next[bank] = age_run[bank] & (aged_q[bank] | (age_q[4*bank +: 4] == AGE_LAST));
+    end
+  end
+
+  // head_full_q holds the urgent flag (full or aged). It keeps its release 1.0 name, which its
+  // placed instance carries.
   always @(posedge clk) begin
     if (rst) begin
       valid_q <= 8'd0;
@@ -182,6 +205,8 @@ module rf_wb_buffer (
       head_partial_q <= 4'd0;
       head_held_q <= 4'd0;
       head_row_q <= 32'd0;
+      age_q <= 16'd0;
+      aged_q <= 4'd0;
       ready_q <= 1'b1;
     end else begin
       valid_q <= valid_next;
@@ -192,10 +217,12 @@ module rf_wb_buffer (
       head_q <= head_next;
       tail_q <= tail_next;
       head_valid_q <= head_valid_next;
-      head_full_q <= full_kept;
+      head_full_q <= full_kept | aged_next;
       head_partial_q <= head_partial_next;
       head_held_q <= head_held_next;
       head_row_q <= head_row_next;
+      age_q <= age_next;
+      aged_q <= aged_next;
       ready_q <= ~|full_next;
     end
   end
@@ -241,7 +268,7 @@ module rf_wb_buffer (
   // outputs
   assign ready = ready_q;
   assign head_valid = head_valid_q;
-  assign head_full = head_full_q;
+  assign head_urgent = head_full_q;
   assign head_partial = head_partial_q;
   assign head_held = head_held_q;
   assign head_row = head_row_q;

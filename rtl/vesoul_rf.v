@@ -139,7 +139,7 @@ module vesoul_rf #(
   // write queues
   wire [3:0] write_commit;
   wire [3:0] write_head_valid;
-  wire [3:0] write_head_full;
+  wire [3:0] write_head_urgent;
   wire [3:0] write_head_partial;
   wire [3:0] write_head_held;
   wire [31:0] write_head_row;
@@ -165,7 +165,7 @@ module vesoul_rf #(
     .commit              (write_commit),
     .ready               (write_ready),
     .head_valid          (write_head_valid),
-    .head_full           (write_head_full),
+    .head_urgent         (write_head_urgent),
     .head_partial        (write_head_partial),
     .head_held           (write_head_held),
     .head_row            (write_head_row),
@@ -216,7 +216,7 @@ module vesoul_rf #(
     .undrained_after      (undrained_after),
     .drained_early          (drained_early),
     .write_valid          (write_head_valid),
-    .write_full           (write_head_full),
+    .write_urgent         (write_head_urgent),
     .write_partial        (write_head_partial),
     .write_held           (write_head_held),
     .write_row            (write_head_row),

@@ -28,12 +28,6 @@ signoff run $CONFIG --only lock,design,bench,coverage,mutants -j 6 --out "$BUILD
     > "$BUILD/ci/function.log" 2>&1 &
 function_job=$!
 
-# ECO 1 (release 1.1): the patched copy, then its lock, design and bench beside the rest
-step "ECO 1 sources" make eco1-src BUILD="$BUILD"
-signoff run signoff/vesoul_rf_eco1.toml --only lock,design,bench -j 2 --out "$BUILD/signoff/ci-eco1" \
-    > "$BUILD/ci/eco1.log" 2>&1 &
-eco1_job=$!
-
 step "flow to global placement" make gpl THREADS="$THREADS" BUILD="$BUILD"
 step "early sign-off on the placed database" \
     signoff run $CONFIG --early "$BUILD/flow/3_gpl.odb" --out "$BUILD/signoff/ci-early"
@@ -56,7 +50,6 @@ collect() {
 }
 
 collect "lock, design, bench, coverage and mutants" $function_job "$BUILD/ci/function.log"
-collect "ECO 1 lock, design and bench" $eco1_job "$BUILD/ci/eco1.log"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -13,9 +13,7 @@ import sys
 from pathlib import Path
 
 LINE = re.compile(r"^(\S+) ([\d.]+) s (\d+) kB$")
-FOLDERS = [("flow", "flow/logs"), ("hand-off", "handoff/logs"), ("make signoff step", "signoff/steps"),
-           ("ECO 1 synthesis", "eco1/synth/logs"), ("ECO 1 flow", "eco1/flow/logs"),
-           ("ECO 1 hand-off", "eco1/handoff/logs"), ("ECO 1 make signoff step", "signoff/eco1-steps")]
+FOLDERS = [("flow", "flow/logs"), ("hand-off", "handoff/logs"), ("make signoff step", "signoff/steps")]
 
 
 def fail(message):

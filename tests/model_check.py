@@ -6,6 +6,8 @@ Usage:
   model_check.py --bench PATH [--seed N]    run an already built bench binary
   model_check.py --trace FILE               check a saved trace ('-' for standard input)
 
+--build DIR builds the bench there instead, and --test NAME traces another run of the bench.
+
 Every epoch is also replayed edge by edge through the cycle model, with the trace's requests and
 writes offered at the edges the bench had them accepted. Each acceptance must find the model's
 ready high, and each set must leave at the edge the model predicts. The bench's TRACE Y lines give
@@ -17,7 +19,8 @@ them. The model's own traces have none, so their readies are not compared.
 first lane whose expected value is fully known there (or in a later O line if it has none), to
 show that the check fails on a bad trace. --corrupt-edge N moves the Nth O line one edge later.
 --corrupt-ready N flips wb_ready in the Nth Y line.
---write-decode picks the model's write hold decode ('pins' is the earlier RTL).
+--write-decode picks the model's write hold decode ('pins' is the earlier RTL), and --age-limit
+the model's write age limit (0 is the release 1.0 arbiter).
 Exit status: 0 when every set and ready matches, 1 on a mismatch, 2 when the trace cannot be produced or parsed.
 """
 
@@ -173,7 +176,7 @@ def check(events, limit=10, corrupt_line=None):
     return not errors
 
 
-def replay(events, write_decode='registered', entries=2, limit=10):
+def replay(events, write_decode='registered', entries=2, limit=10, age_limit=model.WRITE_AGE_LIMIT):
     """Edge-exact agreement of the trace with the cycle model; returns the list of differences."""
     errors = []
     epochs = split_epochs(events)
@@ -218,7 +221,7 @@ def replay(events, write_decode='registered', entries=2, limit=10):
                 if (edge in writes and not wb_ready) or (edge in requests and not req_ready):
                     errors.append('line %d: a transfer accepted at edge %d with its ready low in the trace' % (number, edge))
 
-        pipeline = model.Pipeline(entries, write_decode=write_decode)
+        pipeline = model.Pipeline(entries, write_decode=write_decode, age_limit=age_limit)
         last = max(event[1] for event in epoch)
         edge = 0
         while edge < last or (final and len(pipeline.drained) < len(pipeline.requests) and edge < last + 200):
@@ -259,7 +262,8 @@ def replay(events, write_decode='registered', entries=2, limit=10):
         print('TIMING ' + error)
     if len(errors) > limit:
         print('TIMING ... %d more' % (len(errors) - limit))
-    print('timing (write decode %s): %d sets compared edge for edge, %d differences' % (write_decode, compared, len(errors)))
+    print('timing (write decode %s, age limit %d): %d sets compared edge for edge, %d differences' % (
+        write_decode, age_limit, compared, len(errors)))
     if ready_compared:
         print('readies: %d edges compared, %d wb_ready and %d req_ready differences' % (
             ready_compared, ready_differences['wb_ready'], ready_differences['req_ready']))
@@ -268,7 +272,7 @@ def replay(events, write_decode='registered', entries=2, limit=10):
     return not errors
 
 
-def build_bench():
+def build_bench(build=None):
     config_path = os.path.join(ROOT, 'design.json')
     if not os.path.exists(config_path):
         raise TraceError('design.json not found, so the bench cannot be built')
@@ -280,7 +284,7 @@ def build_bench():
     verilator = shutil.which('verilator')
     if verilator is None:
         raise TraceError('verilator not found')
-    build = os.path.join(ROOT, 'build', 'model', 'bench')
+    build = os.path.abspath(build or os.path.join(ROOT, 'build', 'model', 'bench'))
     os.makedirs(build, exist_ok=True)
 
     # kit clock gate as a plain latch, since the kit's model is built on timing primitives
@@ -314,12 +318,12 @@ def build_bench():
     return os.path.join(build, 'vesoul_rf_bench'), design
 
 
-def run_bench(binary, seed, design):
+def run_bench(binary, seed, design, test='random'):
     period = None
     clocks = (design or {}).get('clocks') or []
     if clocks:
         period = clocks[0].get('period_ns')
-    command = [binary, '+test=random', '+seed=%d' % seed, '+trace']
+    command = [os.path.abspath(binary), '+test=%s' % test, '+seed=%d' % seed, '+trace']
     if period is not None:
         command.append('+period_ns=%s' % period)
     try:
@@ -344,6 +348,9 @@ def main():
     parser.add_argument('--corrupt-edge', type=int, default=0, metavar='N')
     parser.add_argument('--corrupt-ready', type=int, default=0, metavar='N')
     parser.add_argument('--write-decode', choices=['registered', 'pins'], default='registered')
+    parser.add_argument('--age-limit', type=int, default=model.WRITE_AGE_LIMIT, metavar='EDGES')
+    parser.add_argument('--test', default='random')
+    parser.add_argument('--build', metavar='DIR')
     arguments = parser.parse_args()
 
     try:
@@ -359,8 +366,8 @@ def main():
                     with open(config_path) as handle:
                         design = json.load(handle)
             else:
-                binary, design = build_bench()
-            lines = run_bench(binary, arguments.seed, design)
+                binary, design = build_bench(arguments.build)
+            lines = run_bench(binary, arguments.seed, design, arguments.test)
         from_bench = any(line.startswith('BENCH ') for line in lines)
         events = parse(lines, ready_required=from_bench)
         corrupt_line = corrupt_target(events, arguments.corrupt_output) if arguments.corrupt_output else None
@@ -379,7 +386,7 @@ def main():
         return 2
 
     data_ok = check(events, corrupt_line=corrupt_line)
-    timing_ok = replay(events, arguments.write_decode)
+    timing_ok = replay(events, arguments.write_decode, age_limit=arguments.age_limit)
     if data_ok and timing_ok:
         print('MODEL CHECK PASS')
         return 0

@@ -37,6 +37,11 @@ const
   WATCHDOG: 1;
   -- 1: also require every write to commit within STALL_LIMIT edges
   WRITE_WATCHDOG: 0;
+  -- edges a head may wait before it competes at priority 2, 0 for the release 1.0 arbiter
+  -- in which only the head of a full queue does
+  AGE_LIMIT: 16;
+  -- 1: an aged head takes its bank even while a read of its row holds it
+  AGE_FAULT: 0;
   -- 0: every write carries zeros and partial writes cover the low half only, which leaves
   -- the data check out and keeps the progress runs small
   DATA: 1;
@@ -88,6 +93,8 @@ type
     head: Slot;
     count: 0..WRITE_DEPTH;
     merging: boolean;
+    -- edges waited by the shown head, held at AGE_LIMIT once it is aged
+    age: 0..AGE_LIMIT;
   end;
 
   GrantKind: enum {Idle, ReadGrant, WriteGrant, MergeCommit};
@@ -154,6 +161,24 @@ begin
     if window[p].source[k].heldBy[s] then return true; end;
   end;
   return false;
+end;
+
+-- head of the bank's write queue is shown to the arbiter
+function HeadShown(queue: WriteQueue): boolean;
+begin
+  return queue.count > 0 & !queue.slot[queue.head].decoding;
+end;
+
+function Aged(queue: WriteQueue): boolean;
+begin
+  return AGE_LIMIT > 0 & queue.age = AGE_LIMIT;
+end;
+
+-- full or aged, for priority 2
+function WriteUrgent(queue: WriteQueue): boolean;
+begin
+  if Aged(queue) then return true; end;
+  return queue.count = WRITE_DEPTH & !queue.slot[(queue.head + 1) % WRITE_DEPTH].decoding;
 end;
 
 -- head of the bank's write queue may take the bank
@@ -290,8 +315,7 @@ begin
     alias queue: writeQueue[bank] do
       if queue.merging then
         kind[bank] := MergeCommit;
-      elsif queue.count = WRITE_DEPTH & !queue.slot[(queue.head + 1) % WRITE_DEPTH].decoding
-            & WriteCandidate(bank) then
+      elsif WriteUrgent(queue) & (WriteCandidate(bank) | (AGE_FAULT = 1 & Aged(queue))) then
         kind[bank] := WriteGrant;
       else
         found := false;
@@ -425,6 +449,13 @@ begin
           end;
         end;
       end;
+
+      -- head age from the head shown before this edge
+      if committed | !HeadShown(oldQueue[bank]) then
+        queue.age := 0;
+      elsif queue.age < AGE_LIMIT then
+        queue.age := queue.age + 1;
+      end;
     end;
   end;
 
@@ -546,9 +577,12 @@ begin
   else
     stall := stall + 1;
   end;
+  -- an all-zero write makes no access, so it never commits and is not waited for
   count := 0;
   for bank: Bank do
-    if writeQueue[bank].count > 0 then count := 1; end;
+    for t: Slot do
+      if writeQueue[bank].slot[t].valid & writeQueue[bank].slot[t].mask != NoHalf then count := 1; end;
+    end;
   end;
   if count = 0 then
     writeStall := 0;
@@ -609,6 +643,7 @@ begin
     writeQueue[bank].head := 0;
     writeQueue[bank].count := 0;
     writeQueue[bank].merging := false;
+    writeQueue[bank].age := 0;
   end;
   requestReady := true;
   writeReady := true;
@@ -616,6 +651,11 @@ begin
   writeStall := 0;
   offered := 0;
 end;
+
+invariant "an aged head is shown"
+  forall b: Bank do
+    Aged(writeQueue[b]) -> HeadShown(writeQueue[b])
+  end;
 
 invariant "sets leave in order from their own entries"
   forall p: Position do

@@ -5,9 +5,8 @@ VVP ?= vvp
 YOSYS ?= yosys
 
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/vesoul_rf.v
-# The release's testbench checks scan_out, which only the RTL ties to 0, so netlists take the ECO's
-# copy, which leaves scan_out unchecked under +scan_stitched.
-XCHECK_NETLIST_TB ?= $(ECO1_SRC)/tests/xcheck/vesoul_rf_xcheck_tb.v
+# The RTL ties scan_out to 0, and +scan_stitched leaves it unchecked on a netlist.
+XCHECK_NETLIST_TB ?= tests/xcheck/vesoul_rf_xcheck_tb.v
 XCHECK_NETLIST_BUILD ?= $(BUILD)/xcheck_netlist
 XCHECK_NETLIST_TIMEOUT ?= 600
 XCHECK_NETLIST_MODELS = tests/scan/cell_models.v tb/models/fakeram7_256x256.v

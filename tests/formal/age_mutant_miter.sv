@@ -1,5 +1,5 @@
 // Write buffer against a hand mutant of its age logic, same inputs, every output compared
-module eco1_mutant_miter (
+module age_mutant_miter (
   input           rst,
   input           scan_en,
   input           capture,
@@ -19,7 +19,7 @@ module eco1_mutant_miter (
   wire clk;
   wire first;
 
-  eco1_formal_clock u_clock (
+  age_formal_clock u_clock (
     .clk   (clk),
     .first (first)
   );
@@ -161,7 +161,7 @@ module eco1_mutant_miter (
   end
 
   // Every output. A trace search compares the urgent flags alone, which keeps the data path out of
-  // its cone. No mutant reaches another output (eco1_mutant_cone.ys).
+  // its cone. No mutant reaches another output (age_mutant_cone.ys).
 `ifndef URGENT_ONLY
   always @* begin
     assert (gold_ready == mutant_ready);

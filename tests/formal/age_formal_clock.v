@@ -1,5 +1,5 @@
 // Formal clock, one phase of core_clk per solver step
-module eco1_formal_clock (
+module age_formal_clock (
   output reg clk,
   output reg first
 );

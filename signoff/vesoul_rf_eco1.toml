@@ -1,127 +1,0 @@
-# Vesoul-RF release 1.1: ECO 1 (write age limit) on the release 1.0 database
-# make eco1-src writes the design description of the patched copy (build/eco1/design.json)
-include = ["signoff/vesoul_rf.limits.toml", "signoff/vesoul_rf.bumps.toml"]
-name = "vesoul_rf-eco1"
-design = "build/eco1/design.json"
-patience = 4
-
-[files]
-synth = "build/eco1/synth/results/1_synth.v"
-odb = "build/eco1/flow/results/final.odb"
-gds = "build/eco1/flow/results/final.gds"
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-# scan ports, half the period of their chain's clock, in every mode
-[[timing.port]]
-name = "scan_*"
-input_pct = [0, 50]
-output_pct = [0, 50]
-
-# shift mode: every other pin at half the shift period
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-
-# APB read data bits that are 0 in ID, PARAM and BIST_STATUS alike, so their response register
-# bits are constant
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[4]", "apb_prdata[5]", "apb_prdata[7]", "apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "reserved or zero bits in every APB register; the response register bit is always 0"
-
-# BIST_CTRL has one writable bit, START
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "BIST_CTRL.START (apb_pwdata[0]) is the only writable register bit"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-reason = "each reset pin passes two plain flops in its own domain, with no bypass in any mode"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["test_bist_start"]
-reason = "test port start pin, synchronized in core_clk by u_mbist.u_start_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.request*"]
-reason = "APB BIST request, a level held until the acknowledge of the four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.ack*", "u_mbist.busy*"]
-reason = "BIST acknowledge and controller-active levels into u_apb_regs.u_status_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.fail_result*", "u_mbist.aborted*"]
-reason = "held stable while the acknowledge is high and loaded only on the rise of the synchronized acknowledge"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
-
-# release 1.1 views, beside release 1.0's
-[[rebuilt]]
-committed = "views/release-1.1/vesoul_rf.lef"
-built = "build/eco1/handoff/vesoul_rf.lef"
-
-[[rebuilt]]
-committed = "views/release-1.1/vesoul_rf_ss.lib"
-built = "build/eco1/handoff/vesoul_rf_ss.lib"
-
-[[rebuilt]]
-committed = "views/release-1.1/vesoul_rf_tt.lib"
-built = "build/eco1/handoff/vesoul_rf_tt.lib"
-
-[[rebuilt]]
-committed = "views/release-1.1/vesoul_rf_ff.lib"
-built = "build/eco1/handoff/vesoul_rf_ff.lib"
-
-# The release 1.0 database is the start. The ECO adds the age counts' flops as new sinks of the
-# clock leaves of head_full_q; every other cell of the release keeps its place and its clock.
-[frozen]
-start = "build/flow/results/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_wb_buffer.age_q*", "u_wb_buffer.aged_q*"]
-reason = "the age counts and aged flags (age_q, aged_q) are new flops on the clock leaf of their bank's head_full_q"
-
-# ECO 1 targets: the write wait of the bench's lone writes against the bound of the specification
-# (WRITE_AGE_LIMIT + 3 edges from acceptance), and the size of the netlist edit
-[[goal]]
-figure = "bench_write_wait_max_cycles"
-max = 19
-
-[[goal]]
-figure = "cells_added"
-max = 150
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

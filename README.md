@@ -18,18 +18,16 @@ build folder, at 12 threads, with no commit pulled in while it ran (2 h 27 min).
 record) and with every own check passed. Run release-1 (runs/release-1.rst) is
 `signoff run signoff/vesoul_rf.toml --release` at commit 42dc8a1 on run route-8's database, with
 the committed views judged against those just built: **SIGNOFF PASS** (30 checks passed, `rebuilt`
-and `record` among them; not applicable: frozen, antenna, levels, faults), with nothing open. The
-release's RTL, flow and views are unchanged since: `make signoff` still builds its database first,
-and in runs eco1-1 and eco1-2 rebuilds from an empty build folder repeated run route-8's figures
-and passed `signoff run` again (`rebuilt` 4 of 4 in both).
+and `record` among them; not applicable: frozen, antenna, levels, faults), with nothing open. In runs
+eco1-1 and eco1-2 rebuilds of it from an empty build folder repeated run route-8's figures and
+passed `signoff run` again (`rebuilt` 4 of 4 in both).
 
 Release 1.1 adds a write age limit (ECO 1): the head of a bank's write queue that has not committed
 for 16 cycles competes like the head of a full queue, so a lone write under a stream of reads of its
-bank commits within 19 cycles of acceptance (doc/spec.rst, Write age limit). It is a netlist edit of
-the release 1.0 database at named cut points (`flow/eco1_edit.tcl`, 82 cells), with the RTL, bench
-and model changes as patches in `eco/` that `make eco1-src` applies to a copy, and its own sign-off
-configuration `signoff/vesoul_rf_eco1.toml` with a `[frozen]` table against the release 1.0
-database. Its views are under `views/release-1.1/`. Release 1.1 is commit ab0d41c, signed off by
+bank commits within 19 cycles of acceptance (doc/spec.rst, Write age limit). It was a netlist edit of
+the release 1.0 database at named cut points (82 cells), with the RTL, bench and model changes as
+patches applied to a copy, and its own sign-off configuration with a `[frozen]` table against the
+release 1.0 database; all of these are at its commit. Release 1.1 is commit ab0d41c, signed off by
 run eco1-2 (runs/eco1-2.rst): one `make signoff` at that commit in a clean clone that began with an
 empty build folder, at 12 threads (3 h 25 min, peak 40.1 GB). It built release 1.0 and the ECO and
 judged both: **SIGNOFF PASS** for `vesoul_rf` (28 passed) and for `vesoul_rf-eco1` (29 passed,
@@ -39,6 +37,19 @@ checks were made apart: `signoff run --only lock` passed on both configurations,
 `runs/signoff.csv` came out unchanged byte for byte, and `signoff run signoff/vesoul_rf_eco1.toml
 --release` at ab0d41c on run eco1-2's databases passed with nothing open (31 passed, `record` 22 of 22). Both
 databases equal in content those of run eco1-1, which built and judged the ECO in stages.
+
+Both releases are rebuilt from their commits: `make release-1.0` or `make release-1.1` checks the
+commit out as a git worktree under `build/releases/` with its own build folder and runs its own
+`make signoff` there (`RELEASE_ARGS`, default `THREADS=12 ECO=repair SIGNOFF_ARGS="-j 12"`; about
+2.5 and 3.5 hours). Their runs' tables below are kept as history. The testbench has since joined
+the specification's lock, and a worktree has no lock folder beside it, so the lock check is not
+applicable in such a rebuild.
+
+Release 1.2 is in progress: a new implementation of release 1.1's function from RTL, a drop-in
+for it (same ports, pins, outline, LEF, function and bench), with the SRAM clocks scheduled early to
+cut the hold-fixing cells and their power, and spare cells for metal-only fixes (doc/spec.rst, Hold
+and power recovery, and Spare cells). `rtl/`, `tb/`, `model/` and `tests/` hold release 1.1's
+source, and `design.json` runs its bench. It is not yet built or signed off.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
@@ -128,26 +139,39 @@ Closed:
 - The one-piece `make signoff` from an empty build folder (run route-8), with the lock and the
   outline goal in place, SIGNOFF PASS and every own check passed.
 - The hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF (one corner a session),
-  both netlists, SPEF per corner and a self-contained SDC per mode; the LEF and Liberty files are
-  committed under `views/` and judged by `[[rebuilt]]`; the view check and the BIST simulation on
+  both netlists, SPEF per corner and a self-contained SDC per mode; the LEF and Liberty files of
+  releases 1.0 and 1.1 were committed at their commits and judged by `[[rebuilt]]`, and HEAD keeps
+  the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
 - CI passes in a clean clone with an empty HOME (commit 0d70cdd: 7 passed, 0 failed, 12 minutes,
   with ECO 1's lock, design and bench).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
-  doc/interface.rst, Write completion), the RTL, bench, model and four-state bench patches in
-  `eco/`, the netlist edit, its own sign-off configuration with `[frozen]` and goals, and the
-  ECO's own checks in `make signoff`.
+  doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
+  netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
+  in `make signoff`, all at commit ab0d41c.
+- Release 1.1 is the main source: its RTL, testbench (now locked), models and four-state bench are
+  what `rtl/`, `tb/`, `model/` and `tests/` hold, the age logic's checks run under plain names
+  (`make model`, `make mutant-proof`, `make xcheck-netlist`), and `signoff/vesoul_rf.toml` judges it
+  with the write-wait goal. HEAD keeps no configuration or target of release 1.0 or ECO 1.
 - Release 1.1: the one-piece `make signoff` from an empty build folder at commit ab0d41c (run
   eco1-2) gave SIGNOFF PASS on both configurations with every own check passed, and `signoff run
   --release` on the ECO configuration passed with nothing open. The age-limit weakness of release
   1.0 is closed in release 1.1.
 
-RTL freeze: the RTL is frozen as it stands at commit 44fb2a6, the RTL of every run since place-4.
-No report of the routed design asked for an RTL change. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+RTL freeze: the RTL was frozen at commit 44fb2a6, the RTL of every run from place-4 to route-8.
+Its only change since is the write age limit of release 1.1. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
 
-Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknesses we know of:
+Open (`signoff/pending` is empty: no sign-off item fails).
+
+- Release 1.2 (hold and power recovery): the count of release 1.1's hold-fixing cells and power
+  by group, the early SRAM clock schedule, the spare cells, the ECO rounds' stop (row E4), its
+  goals (hold-fixing cells at most half of release 1.1's, at most 68,000 logic cells with spares
+  apart, at most 10,000 um2 of standard cells with the spares, at most 172.0 mW in the power virus,
+  setup at least +15 ps at SS and hold +5 ps at FF) and its one-piece sign-off run.
+
+These are the weaknesses we know of:
 
 - The ECO's rounds do not stop when a round changes nothing (design review row E4). In run route-8
   the fourth round found nothing over a limit, but one pin was closer than the ECO's 5% margin, the
@@ -170,7 +194,7 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
   mutants-eco1-1). `+test=write_age` checks the values of a same-edge read and write, and the
   pipeline model catches a variant whose aged head ignores its hold.
 - Three hand mutations of the age logic pass the bench: the count and the flag each without its
-  core reset, and a flag that lasts one cycle. `make eco1-mutant-proof` (run mutants-eco1-1)
+  core reset, and a flag that lasts one cycle. `make mutant-proof` (run mutants-eco1-1, then named `make eco1-mutant-proof`)
   proves on the patched write buffer that the two reset mutants are equivalent at every output,
   since a core reset clears every head and the age state matters only while a head is shown. The
   one-cycle flag changes only `head_urgent`, and only while an aged head waits without committing
@@ -179,20 +203,18 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
   this mutant can show at the ports only through the W2 state.
 - Release 1.1's 20 new scan flops went to the two chains nearest to them, which are 798 and 799
   flops long against 788 and 789, so a full load takes ten cycles more (1.3%).
-- `make eco1-model` carries the release's listed miss (the `wb_ready` credit variant passes, so the
-  target exits with an error after every other run has reported).
-- With `--seed 2` the mutants check on the patched RTL draws 25 of 30 caught (26 needed); the eight
-  survivors are all in release 1.0 logic (BIST, APB handshake, write-queue hold decode). The
-  default draw, which sign-off uses, catches 29 of 30.
-- The ECO's timing rounds ran five idle rounds in runs eco1-1 and eco1-2 (about 14 minutes), the
-  fault of row E4 in `flow/eco_rounds.sh`, which is a release 1.0 script and stays as it is.
+- With `--seed 2` the mutants check on release 1.1's RTL drew 25 of 30 caught (26 needed); the
+  eight survivors are all in release 1.0 logic (BIST, APB handshake, write-queue hold decode). The
+  default draw, which sign-off uses, caught 29 of 30.
+- The timing ECO's rounds ran five idle rounds in runs eco1-1 and eco1-2 (about 14 minutes), the
+  fault of row E4 in `flow/eco_rounds.sh`; release 1.2's flow is to stop them.
 - The SRAM model treats an unknown enable as off, so the four-state checks would not show an
   unknown macro enable.
-- `make model` has one listed miss: the variant in which `wb_ready` gives credit for a write that
+- `make model` (and `make model-trace`) has one listed miss, the same with and without the age rule: the variant in which `wb_ready` gives credit for a write that
   commits at the edge no longer starves reads, since the write decode cycle added to the RTL keeps
   the full flag low at the edge after such a commit (doc/spec.rst, pipeline model), so that negative
   check does not fail as it should. It stays in as a miss.
-- One mutant survives (`rf_bank_arbiter.v:235`, the oldest set's countdown compared with 0 for the
+- One mutant survives (`rf_bank_arbiter.v:236`, line 235 before the age logic, the oldest set's countdown compared with 0 for the
   third set's drain). A third set is only granted after the oldest set has been granted, so the
   oldest countdown is never 2 while the third is issued, and no input can show the mutant. The
   mutants check passes with it.
@@ -229,15 +251,14 @@ Open (`signoff/pending` is empty: no sign-off item fails). These are the weaknes
 Tools: the machine's `signoff` command, which is the project's sign-off and is required;
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform; Yosys; Verilator;
 Icarus Verilog; KLayout; Python 3; `patch`. `make model` also needs rumur (Debian
-package `rumur`), `make eco1-mutant-proof` SymbiYosys with Yices, and
+package `rumur`), `make mutant-proof` SymbiYosys with Yices, and
 `scripts/ir_map.py` needs matplotlib. The stages take `THREADS` (default 4); runs route-3 to
 route-8 used 12, and a stage repeats exactly only at the same count (run route-8, on another
 machine, repeated run route-7's figures through detailed route and the first three ECO rounds). Each stage writes its wall
 time and peak memory beside its log (`build/flow/logs/NAME.time`).
 
 The test command is `make ci`. It runs the lock, design, bench, coverage and mutants checks of
-`signoff`, the lock, design and bench checks of ECO 1's configuration on its patched copy, the
-flow to global placement (which fails on an unconstrained endpoint, an SDC name that
+`signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
 took 12 minutes in a clean clone with an empty HOME on this machine at commit 0d70cdd (7 passed,
@@ -250,24 +271,20 @@ took 12 minutes in a clean clone with an empty HOME on this machine at commit 0d
 | `make synth floorplan pdn place` | the flow stages to placement, each writing its database under `build/flow/` |
 | `make cts grt route eco final` | clock tree, global route with repair, detailed route and fill, timing ECO, final database and parasitics |
 | `make gds views final-picture` | GDS, Liberty and LEF views, and the layout picture of the final database |
-| `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF and Liberty files into `views/` |
+| `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF and Liberty files into `views/` (release 1.2's Liberty files join it when it is signed off) |
 | `make view-check` | each hand-off Liberty against flat timing of the final database at its corner, and the pins of LEF, Liberty and netlist (`make view-check-negative` shows it failing on planted faults) |
 | `make bist-netlist` | memory BIST from APB, from the test port and with a stuck SRAM bit, on the routed netlist with SDF delays at SS and FF (12 minutes in run route-8) |
-| `make signoff` | both releases from a clean checkout: release 1.0 to GDS and its hand-off views, then beside each other its `signoff run` and own checks and ECO 1's build, `signoff run` and own checks; a summary of both (3 h 25 min for both in run eco1-2 at 12 threads, peak 40.1 GB, outside CI; `SIGNOFF_ARGS` passes options such as `-j 12`, `OWN_THREADS` (default 4) the own checks' threads) |
-| `make eco1-src eco1-synth` | ECO 1's patched copy under `build/eco1/src` (and `build/eco1/design.json`), and the patched RTL's synthesis, the equivalence reference |
-| `make eco1-layout eco1-handoff` | the netlist edit on the release database, its route and fill, the timing ECO rounds, final database, GDS and views under `build/eco1/flow`, and the hand-off views under `build/eco1/handoff`; `make eco1-handoff-commit` copies LEF and Liberty into `views/release-1.1/` |
-| `make eco1-signoff` | ECO 1's build, `signoff run signoff/vesoul_rf_eco1.toml` and its own checks (`eco1-signoff-own`) |
-| `make eco1-model eco1-model-trace` | the models' runs with the age rule, and the bench traces of the patched copy against the cycle model |
-| `make eco1-mutant-proof` | model checks (SymbiYosys, Yices) of the patched write buffer against three hand mutants of its age logic and a bad one that must fail (18 minutes at four processes in run mutants-eco1-1, outside CI) |
-| `make xcheck-netlist` | four-state reset check on a gate netlist (`XCHECK_NETLIST`), with the ECO's testbench by default |
-| `make eco1-picture` | the ECO's layout picture with its new cells outlined, and a close view of them |
+| `make signoff` | release 1.2 from a clean checkout: the flow to GDS and the hand-off views, then beside each other `signoff run` and the own checks, and a summary (outside CI; `SIGNOFF_ARGS` passes options such as `-j 12`, `OWN_THREADS` (default 4) the own checks' threads) |
+| `make release-1.0`, `make release-1.1` | an earlier release rebuilt and judged by its own `make signoff` in a worktree of its commit under `build/releases/` |
+| `make mutant-proof` | model checks (SymbiYosys, Yices) of the write buffer against three hand mutants of its age logic and a bad one that must fail (18 minutes at four processes in run mutants-eco1-1, outside CI) |
+| `make xcheck-netlist` | four-state reset check with an aged head on a gate netlist (`XCHECK_NETLIST`, by default the final one) |
 | `make clock-report` | `core_clk` insertion and skew at SS and FF, against 350 ps and 80 ps |
 | `make check-cells` | SLVT share, utilization and outline of a database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-sim` | shift through all 17 scan chains of the placed netlist (outside CI, about 3 minutes) |
-| `make model` | cycle-model figures and the Murphi runs (about 8 minutes, outside CI) |
-| `make model-trace` | replays a bench trace through the function model |
+| `make model` | cycle-model figures and the Murphi runs, with the age rule (outside CI) |
+| `make model-trace` | the bench's traces against the cycle model, edge for edge, with the age rule |
 | `make run-record RECORD=NAME` | after `make signoff`: the IR maps of both rails, the hot-spot, bump and strap tables, and the stage times, as `runs/NAME*` |
 
 Detailed routing stops after `DROUTE_END_ITER` passes (default 30) and then routes the nets named
@@ -298,8 +315,7 @@ redone when the content of its inputs changes.
 | `model/` | function and cycle model, Murphi models |
 | `constraints/` | SDC per mode and the flow's SDC |
 | `flow/`, `mk/` | synthesis settings and the openroad stages |
-| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, and the specification's limits |
-| `eco/` | ECO 1's RTL, bench, model and four-state bench patches |
-| `views/` | release 1.0's LEF and Liberty, and release 1.1's under `views/release-1.1/` |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `views/` | the LEF, the same for releases 1.0, 1.1 and 1.2 |
 | `runs/` | the table of runs, run records and pictures |
 | `scripts/`, `tests/` | the project's own checks |
