@@ -30,10 +30,11 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   stage flow/eco.tcl "6_eco_$round"
   grep -h -E '^(routed|eco):' "$logs/6_eco_$round.log" | sed "s/^/eco round $round: /"
 
-  # nothing repaired: the input is the result
-  if [ ! -s "$reports/6_eco_nets.txt" ]; then
+  # No cell or net changed, so the input is the result. A margin repair that changes nothing still
+  # writes its lists, with no name in them (run route-8 ran three idle rounds on such a list).
+  if ! grep -q '[^[:space:]]' "$reports/6_eco_cells.txt" "$reports/6_eco_nets.txt"; then
     cp "$FLOW_BUILD/$ECO_INPUT" "$FLOW_BUILD/6_eco.odb"
-    echo "eco round $round: nothing to repair, done"
+    echo "eco round $round: no cell changed, done"
     exit 0
   fi
   cp "$reports/6_eco_nets.txt" "$reports/6_eco_nets_$round.txt"

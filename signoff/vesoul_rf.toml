@@ -93,3 +93,33 @@ built = "build/handoff/vesoul_rf.lef"
 [[goal]]
 figure = "bench_write_wait_max_cycles"
 max = 19
+
+# Release 1.2 against release 1.1 (run eco1-2): standard-cell area with the spares (10,142.3 um2),
+# power-virus power at SS (173.3 mW), and the timing margins kept after the size and Vt recovery
+[[goal]]
+figure = "cell_area_um2"
+max = 10000
+
+[[goal]]
+figure = "power_mw"
+max = 172.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_bist_FF_ns"
+min = 0.005

@@ -144,8 +144,8 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 0d70cdd: 7 passed, 0 failed, 12 minutes,
-  with ECO 1's lock, design and bench).
+- CI passes in a clean clone with an empty HOME (commit 417c09b, the folded source: 5 passed,
+  0 failed, 11 minutes).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -261,8 +261,8 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 12 minutes in a clean clone with an empty HOME on this machine at commit 0d70cdd (7 passed,
-0 failed), mostly global placement; later commits change only the README and run records.
+took 11 minutes in a clean clone with an empty HOME on this machine at commit 417c09b (5 passed,
+0 failed), mostly global placement.
 
 | Command | What it does |
 |---|---|
