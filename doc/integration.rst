@@ -543,6 +543,144 @@ the ``bist`` mode, which is timed at 943 ps. ``make scan-sim`` shifts through ev
 final netlist and passed in run route-8.
 
 
+Spare cells
+-----------
+
+Release 1.2 carries groups of spare cells, so that a functional fix after tape-out can be made in
+the metal layers alone. The groups are placed at the end of the clock tree stage, after both clock
+trees and their timing repair, on a grid of 8 columns of 28.54 um and 11 rows of 27.05 um (run cts-4) over the
+core. Each group sits at the middle of its grid cell. Where that point falls on an SRAM, its 2 um
+halo or the gap between banks 1 and 2, the group moves to the nearest row inside the same grid
+cell, and a grid cell that holds no row gets no group. That leaves 76 groups of 11 cells (836 cells,
+69 um2). Every spare is RVT and is set dont_touch, so the repair steps of the later stages pass it
+by.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Cell (name suffix)
+     - Master
+     - Count
+     - Inputs
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp33_ASAP7_75t_R``
+     - 2
+     - ``A``, ``B``
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - ``A``, ``B``
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - ``A``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``A``
+   * - ``aoi22``
+     - ``AOI22xp33_ASAP7_75t_R``
+     - 1
+     - ``A1``, ``A2``, ``B1``, ``B2``
+   * - ``oai22``
+     - ``OAI22xp33_ASAP7_75t_R``
+     - 1
+     - ``A1``, ``A2``, ``B1``, ``B2``
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - ``D``, ``CLK``
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - none (drives the group's tie net)
+
+A cell is named ``spare_<column>_<row>_<cell>``, counted from the south-west corner, so
+``spare_3_6_inv_1`` is the second inverter of the group in column 3 and row 6. Every input of the
+group, the flop's ``D`` and ``CLK`` included, is on the group's tie net ``spare_<column>_<row>_tie``,
+which the group's ``TIELOx1`` drives and nothing else uses. The outputs are open. The spare flop is
+a plain flop and is in no scan chain. The flow's own checks count spares apart from the logic
+(``scripts/check_cells.py``), accept a spare flop outside the chains only while it is tied off
+(``scripts/check_floorplan.py`` and ``make scan-sim``), and check the groups themselves with
+``make check-spares``.
+
+The list of spares
+~~~~~~~~~~~~~~~~~~
+
+``make spare-list`` writes ``vesoul_rf_spares.csv`` into ``build/handoff/`` from the final database.
+Its first line says that it is generated, the second names the columns, and each further line is
+one cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Column
+     - Content
+   * - ``group``
+     - group name, for example ``spare_4_5``
+   * - ``column``, ``row``
+     - grid column and row of the group
+   * - ``x_um``, ``y_um``
+     - centre of the cell in block coordinates, in um
+   * - ``cell``
+     - instance name, for example ``spare_4_5_nand2_0``
+   * - ``master``
+     - library cell
+
+In the database of the tree stage every row point of the core, sampled every micron, lies within
+27.9 um (Manhattan) of a group's centre. The cells of a group lie within a few microns of each
+other, usually in one or two rows.
+
+Using a spare in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix starts from the place of the logic it changes. For each kind of cell it needs, we take the
+nearest spare of that kind that no earlier fix has used, by Manhattan distance from the list. For
+a fix at x 115 and y 160 um in the centre channel that needs a NAND2 and an inverter, the list of
+one tree-stage database gives:
+
+.. code-block:: console
+
+   $ awk -F, -v x=115 -v y=160 'NR > 2 && $6 ~ /_nand2_/ {
+         d = (x > $4 ? x - $4 : $4 - x) + (y > $5 ? y - $5 : $5 - y); print d, $6}' \
+         vesoul_rf_spares.csv | sort -n | head -1
+   23.847 spare_4_5_nand2_0
+
+and in the same way ``spare_3_6_inv_1`` at 22.9 um. The two cells come from different groups,
+which is normal. The positions of the final database can differ from these by legalization, so
+the list of the database being changed is the one to use.
+
+The fix is then made in the database as a netlist edit in which no cell is added, removed, moved
+or resized:
+
+1. Release the chosen cells and their group's tie net from dont_touch (``unset_dont_touch``). The
+   database refuses any connection to a dont_touch cell or net (ODB-0369).
+2. Disconnect from the tie net only the inputs that the fix drives. An input that the function does
+   not need can stay tied low where low is its neutral value (one input of a NOR2, one pair of the
+   AOI22), but an input of a NAND2 or of an OAI22 pair held low forces the output, so it is joined
+   to a used input instead.
+3. Connect the inputs and the output to the logic nets. A fix that needs a constant 1 can take it
+   from a spare inverter whose input stays on the tie net.
+4. Route the changed nets on the metal layers only, with every other net held as fixed shapes, as
+   the timing ECO of the flow does. The tie net loses its wires to the released pins and is routed
+   again.
+5. Extract and time the changed block in every mode at SS and FF, and run the spare, floorplan and
+   scan checks and the scan shift simulation again.
+
+The spare flop needs a clock. Its ``CLK`` moves from the tie net to a leaf net of the tree nearby
+(the clock gate copies and leaf buffers in the channels and bands), and the new sink is then part of
+the tree's insertion and skew limits, which must be measured again with ``make clock-report``. The
+flop has no scan input, so a used spare flop stays outside the chains and its logic is not covered
+by scan test.
+
+A used spare is no longer tied off, so the checks report it: ``make check-spares`` as a fault of
+its group, and for the flop ``scripts/check_floorplan.py`` and ``make scan-sim`` as a flop outside
+the chains. The ECO's own sign-off configuration lists the used cells, and the spare list of the
+changed database no longer offers them.
+
+
 Memory BIST
 -----------
 

@@ -849,8 +849,9 @@ copies every RTL gate until each copy drives at most 16 registers within 30 um, 
 load (ICGx1, x2 or x4), because one gate of the RTL drives up to 544 registers, and a tree under it
 would put every gated register three buffer levels behind the others. The copies share the gate's
 enable and test enable, so the logic is unchanged. In each of the 64 rectangles a buffer drives
-every dozen leaf drivers. A register or SRAM is then always the same number of stages from the pin,
-and the SRAM clocks arrive with their read registers.
+every dozen leaf drivers. A register is then always the same number of stages from the pin. In
+releases 1.0 and 1.1 the SRAMs were too, and their clocks arrived with their read registers;
+release 1.2 takes them one stage earlier (`Hold and power recovery (release 1.2)`_).
 
 .. list-table::
    :header-rows: 1
@@ -879,13 +880,25 @@ In releases 1.0 and 1.1 the SRAM clock pins arrive with their read registers, an
 most of the write-queue, arbiter and BIST registers that launch into them. Every SRAM input must
 be held 50 ps after the SRAM's clock edge, plus 8 ps of uncertainty, and the SRAM's one typical
 view gives the same 50 ps at every corner, while the tree is about 28% faster at FF than at SS.
-Hold therefore binds at FF, and the hold repair put one to five delay cells on nearly every SRAM
-input. Those cells switch with the write data in the power virus.
+Hold therefore binds at FF. Release 1.1's final database holds 5,248 hold cells (run hold-1): 988
+on SRAM inputs, most of them on the write data of the SRAMs whose pins arrive latest, 2,716 on
+scan inputs and 1,534 behind input ports. The scan and port paths are short, so there a margin of
+a few picoseconds costs a cell, and a ``BUFx2`` gives only 13 ps at FF.
 
 Release 1.2 feeds each SRAM's clock from a tap of the tree that puts its pin ahead of the
 registers that launch into it, as far as the 80 ps skew window over every sink allows, and brings
 the latest branch (the collector registers) earlier to widen that window. The offset is set and
-measured at FF, where hold binds. The port registers stay at their old arrival, within the port
+measured at FF, where hold binds. Each of the four level-two rectangles that hold SRAMs gets an
+SRAM driver (a BUFx16f) at the center of its level-three node, beside the two halves, fed by the
+same branch. It drives only the SRAM buffers, so the SRAM pins skip the last-level buffer and
+arrive one stage ahead of the registers. A tap one level higher would bring them another 55 ps
+earlier at SS, which is outside the window. The halves that drive more than eight last-level
+buffers (over the collectors) become BUFx16f, which takes the latest sink about 15 ps earlier.
+
+The hold repair uses the kit's longest delay cell, ``HB4xp67`` (34 ps at FF against 13 ps for a
+``BUFx2``, at 1.4 times its area), so an input short of 30 ps takes one cell and not three, and it
+repairs to 5 ps at the tree stage and after global route instead of 10. The timing ECO repairs to
+6 ps of hold and 16 ps of setup, one above the release's goals. The port registers stay at their old arrival, within the port
 skew limit, so the port budgets are unchanged. Paths into the SRAMs lose the offset at setup at SS
 and paths out of them gain it. The merge of a partial write starts and ends at the same SRAM clock
 pin, so it is unaffected.

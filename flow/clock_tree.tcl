@@ -4,13 +4,16 @@
 # the same wire length. A buffer at the clock pin drives the trunk to the core's center. From
 # there three levels of buffers split the core into 4, 16 and 64 rectangles, and in each of the
 # 64 a buffer for every dozen leaf drivers drives them. The leaf drivers are the clock gate copies
-# of clock_gates.tcl, one buffer for each small group of ungated registers, and one buffer at
-# each SRAM's clock pin, so every register and SRAM sits the same number of stages from the pin.
+# of clock_gates.tcl and one buffer for each small group of ungated registers, so every register
+# sits the same number of stages from the pin. Each SRAM has a buffer at its clock pin, and the
+# SRAM buffers of one of the 16 rectangles hang from a driver of their own at its center, one
+# stage ahead of the registers, because the SRAM inputs need 50 ps of hold at every corner.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set half_master $leaf_master
 set half_offset [expr {round(5.4 * $dbu)}]
+set half_sizes {8 BUFx12_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL}
 set leaf_sizes {3 BUFx4_ASAP7_75t_SL 8 BUFx6f_ASAP7_75t_SL 1000 BUFx12_ASAP7_75t_SL}
 set leaf_size 16
 set leaf_span [expr {30 * $dbu}]
@@ -76,9 +79,11 @@ foreach group [split_loads $registers $leaf_size $leaf_span] {
 }
 
 # A buffer beside each SRAM's clock pin, 2 um into the channel
+set sram_buffers {}
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
   set buffer [clock_buffer $leaf_master "clktree_sram_[string map {. _} [$inst getName]]"]
+  dict set sram_buffers [$buffer getName] 1
   $iterm disconnect
   $iterm connect [[$buffer findITerm Y] getNet]
   lassign [$iterm getAvgXY] -> x y
@@ -171,9 +176,11 @@ foreach inst [$block getInsts] {
 # Each node takes a rectangle and returns the input pins of the buffers that drive it. At the
 # last level the leaf drivers inside the rectangle are split into groups of at most last_size,
 # each driven from its centroid, because the rectangles over the collectors hold up to 40 of
-# them. The other levels sit at the rectangle's center and drive the four quarters.
+# them. The other levels sit at the rectangle's center and drive the four quarters. SRAM buffers
+# are passed up from the last level to the node above it.
 proc htree_node {level levels x0 y0 x1 y1 drivers name} {
-  global branch_master trunk_master half_master half_offset branch_repeaters last_size leaf_span core
+  global branch_master trunk_master half_master half_offset half_sizes branch_repeaters last_size leaf_span core
+  global sram_buffers
   set inside {}
   foreach iterm $drivers {
     # A pin just outside the core, such as a gate copy's in the top row, counts at the edge.
@@ -189,8 +196,19 @@ proc htree_node {level levels x0 y0 x1 y1 drivers name} {
   }
   if {$level == $levels} {
     set inputs {}
+    set grouped {}
+    foreach iterm $inside {
+      if {[dict exists $sram_buffers [[$iterm getInst] getName]]} {
+        lappend inputs $iterm
+      } else {
+        lappend grouped $iterm
+      }
+    }
+    if {[llength $grouped] == 0} {
+      return $inputs
+    }
     set number 0
-    foreach group [split_loads $inside $last_size $leaf_span] {
+    foreach group [split_loads $grouped $last_size $leaf_span] {
       set buffer [clock_buffer $branch_master "${name}_$number"]
       foreach iterm $group {
         $iterm disconnect
@@ -219,18 +237,52 @@ proc htree_node {level levels x0 y0 x1 y1 drivers name} {
     place_at [lindex $drivers_here 0] $x_mid $y_mid
   }
   set quarter 0
+  set sram_inputs {}
   foreach {qx0 qx1} [list $x0 $x_mid $x_mid $x1] {
     foreach {qy0 qy1} [list $y0 $y_mid $y_mid $y1] {
       set driver [lindex $drivers_here [expr {[llength $drivers_here] == 2 ? $quarter / 2 : 0}]]
       set net [[$driver findITerm Y] getNet]
       lassign [$driver getLocation] driver_x driver_y
       foreach child [htree_node [expr {$level + 1}] $levels $qx0 $qy0 $qx1 $qy1 $inside "${name}_$quarter"] {
+        if {[dict exists $sram_buffers [[$child getInst] getName]]} {
+          lappend sram_inputs $child
+          continue
+        }
         lassign [[$child getInst] getLocation] child_x child_y
         set count [lindex $branch_repeaters [expr {$level - 1}]]
         $child connect [repeat_branch $net $driver_x $driver_y $child_x $child_y $count "[[$child getInst] getName]"]
       }
       incr quarter
     }
+  }
+
+  # A half drives 1 to 16 last-level buffers. As a BUFx12 with 13 of them over the collectors it
+  # took 47 ps against 31 ps with one, and its registers were the latest sinks, so a half with
+  # more than eight loads is a BUFx16f. A BUFx16f for lighter halves too only loads the node
+  # above and makes every sink later.
+  if {$level == $levels - 1} {
+    foreach driver $drivers_here {
+      set loads 0
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      $driver swapMaster [sized_master $half_sizes $loads]
+    }
+  }
+
+  # SRAM driver
+  # It shares the halves' branch from the node above and drives only the SRAM buffers, so the
+  # SRAM clock pins arrive about 35 ps (SS) and 23 ps (FF) ahead of the registers that write
+  # them. Fed one level higher, they would come another 55 ps earlier, outside the skew window.
+  if {[llength $sram_inputs] > 0} {
+    set sram_driver [clock_buffer $branch_master "${name}_sram"]
+    place_at $sram_driver $x_mid $y_mid
+    foreach iterm $sram_inputs {
+      $iterm connect [[$sram_driver findITerm Y] getNet]
+    }
+    lappend drivers_here $sram_driver
   }
   return [lmap driver $drivers_here {$driver findITerm A}]
 }

@@ -47,14 +47,22 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
 estimate_parasitics -placement
 
-# The SRAM inputs need about 50 ps of hold. The first pass keeps setup, and the second repairs
+# Hold is repaired with the kit's longest delay cell, HB4xp67 (34 ps at FF against 13 ps for a
+# BUFx2, at 1.4 times its area), so a path short of one delay takes one cell and not three. The xp
+# cells are kept out of every other repair. The first pass keeps setup, and the second repairs
 # what is left even where setup gets worse, because hold cannot be recovered by the clock.
-set hold_margin 10
+# The margin is the ECO's 5 ps and not 10, since global route repairs again on better parasitics:
+# 10 ps here left 2,807 cells against 1,297, and 1,413 of the 12,685 scan inputs sit between 5 and
+# 10 ps at FF once the tree is built.
+set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+set hold_margin 5
+unset_dont_use $hold_cell
 repair_timing -hold -hold_margin $hold_margin -verbose
 estimate_parasitics -placement
 if {[sta::endpoint_violation_count min] > 0} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 }
+set_dont_use $hold_cell
 detailed_placement
 check_placement -verbose
 global_connect
@@ -74,5 +82,8 @@ report_worst_slack -min
 report_tns -min
 puts "failing endpoints: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
 report_design_area
+
+# spare cells, after both trees
+source [file join [file dirname [info script]] spares.tcl]
 
 write_db $build/5_cts.odb

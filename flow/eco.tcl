@@ -59,7 +59,12 @@ set near_limit [expr {[sta::max_slew_check_slack_limit] < $design_margin / 100.0
   || [sta::max_capacitance_check_slack_limit] < $design_margin / 100.0}]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$failing == 0 && !$near_limit} {
+# Release 1.2 keeps at least +15 ps of setup at SS and +5 ps of hold at FF, so the repair runs
+# whenever either is short of its margin, one above the goal.
+set setup_margin 16
+set hold_margin 6
+if {$failing == 0 && !$near_limit && [sta::worst_slack -max] >= $setup_margin
+    && [sta::worst_slack -min] >= $hold_margin} {
   pass_through "nothing to repair"
 }
 
@@ -87,8 +92,13 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 # parasitics on the swapped nets, which it then takes as wireless: in run route-6 a swap looked
 # like +18 ps on the worst path and gave nothing once routed. Buffering on the extracted nets
 # crashed the repair on run route-6's third-round database.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap,sizeup" -skip_pin_swap -verbose
+# Hold takes the flow's delay cell. The margin (6 ps, set above) is one above release 1.2's goal
+# at FF, since sign-off's extraction differs from ours by a few tenths of a picosecond.
+set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+unset_dont_use $hold_cell
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cell
 
 # Cells that the repair left as they were are locked while the new and resized ones are
 # legalized, so that legalization moves no routed cell and rips up no more wires than it must.

@@ -35,13 +35,16 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped DFFHQN replaced by SDFH"
 
 # outline
-# The core holds standard cells and macros at 46% utilization. The die adds a margin of four
-# rows and is 1.3 times as tall as it is wide, long side north to south.
-set utilization 0.46
-set aspect 1.3
+# The outline is release 1.0's, and later releases keep it because the LEF is the core's interface.
+# Release 1.0 sized it from its synthesized cells and the macros at 46% utilization, 1.3 times as
+# tall as wide with a margin of four rows: 4,228 sites by 1,102 rows.
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
+set core_width [expr {4228 * $site_width}]
+set core_height [expr {1102 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -54,18 +57,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (W - 2m)(1.3 W - 2m) = core area, solved for the die width W
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (aspect %.3f)" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.2f um (utilization %.1f%%), die %.3f x %.2f um (aspect %.4f)" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $die_width $die_height [expr {$die_height / $die_width}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

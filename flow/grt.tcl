@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] corners.tcl]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -180,13 +181,16 @@ global_route -start_incremental
 # Margins cover what detailed routing and extraction take back: run route-2 lost 22 ps of setup
 # from this stage to sign-off (-22.4 ps after a repair to 0 ps), and its slew at SS rose past the
 # limit on scan and test-enable nets (427 ps against 320). Hold keeps the tree stage's margin of
-# 10 ps: that repair leaves thousands of endpoints just above 10 ps, and a margin of 20 here found
-# 11,260 endpoints to repair and added about 50 buffers a minute (run route-3, stopped after 1,100
-# iterations). The few endpoints that routing takes below zero (route-2: 36 at -4.0 ps) are left to
-# the ECO stage on extracted parasitics.
+# 5 ps and its delay cell, since every hold cell counts against release 1.2's goal (a margin of 20
+# here found 11,260 endpoints to repair in run route-3). Endpoints that routing takes below the
+# margin are left to the ECO stage on extracted parasitics. The platform's cells outside the
+# flow's set are kept out of this repair too; in release 1.1 this stage alone had no such list.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 400 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+unset_dont_use $hold_cell
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use $hold_cell
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion

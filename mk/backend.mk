@@ -53,7 +53,7 @@ endef
 
 # clock tree and timing repair
 $(FLOW_BUILD)/stamps/5_cts: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/cts.tcl flow/trunk_rule.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_arrival.tcl flow/corners.tcl,)
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/cts.tcl flow/spares.tcl flow/trunk_rule.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_arrival.tcl flow/corners.tcl,)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/stamps/5_cts
 	$(call backend_stage,flow/cts.tcl,5_cts)

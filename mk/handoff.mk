@@ -18,7 +18,7 @@ HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vesoul_rf_$(corner
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vesoul_rf_$(corner).spef)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/vesoul_rf_$(mode).sdc)
 HANDOFF_FILES = $(HANDOFF)/vesoul_rf.gds $(HANDOFF)/vesoul_rf.lef $(HANDOFF)/vesoul_rf.v \
-	$(HANDOFF)/vesoul_rf_phys.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	$(HANDOFF)/vesoul_rf_phys.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/vesoul_rf_spares.csv
 
 .PHONY: handoff handoff-commit FORCE
 .PRECIOUS: $(HANDOFF)/stamps/sdc_% $(HANDOFF)/stamps/lib_%

@@ -279,6 +279,17 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 10,142 (sign-off cell area; release 1.0 10,128)
      - `eco1-2 <eco1-2.rst>`_
+   * - cts-4
+     - release 1.1's RTL (417c09b)
+     - release 1.2's tree stage compared by schedule and hold repair, then global route with the
+       chosen one (SRAM driver per level-three node, HB4xp67 hold cells at 5 ps, spares), 12 threads
+     - 24.9
+     - 0
+     - 3.5 (FF, flow)
+     - 0
+     - -
+     - 10,185 (9,976 without taps, spares included)
+     - `cts-4 <cts-4.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,
 `bist-2 <bist-2.rst>`_), the own checks (`own-checks <own-checks.rst>`_) and the model checks of

@@ -7,6 +7,7 @@ from database_check import check, load, misses
 MACRO = "fakeram7_256x256"
 MACRO_COUNT = 8
 SLVT_MAX = 28.0
+SPARE = re.compile(r"spare_(\d+_\d+)_[a-z0-9_]+")
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 
@@ -20,18 +21,23 @@ def main():
 
     # cell census
     # Fill and decap (CORE_SPACER) add neither to the count nor to the area. Taps and end caps add
-    # to the area, as in the runs table, but are not logic cells.
+    # to the area, as in the runs table, but are not logic cells. Spare cells (spare_*, whose groups
+    # check_spares.py checks) are counted apart and given with and without in the area and SLVT share.
     macros = []
     macro_area = 0.0
     cell_area = 0.0
+    spare_area = 0.0
     taps = 0
     fill = 0
     vt_count = {"L": 0, "R": 0, "SL": 0}
+    spare_vt = {"L": 0, "R": 0, "SL": 0, "other": 0}
+    spare_groups = set()
     unknown = []
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu**2
         kind = master.getType()
+        spare = SPARE.fullmatch(inst.getName())
         if master.isBlock():
             macros.append(master.getName())
             macro_area += area
@@ -40,6 +46,11 @@ def main():
         elif kind == "CORE_WELLTAP" or kind.startswith("ENDCAP"):
             taps += 1
             cell_area += area
+        elif spare:
+            spare_area += area
+            spare_groups.add(spare.group(1))
+            match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+            spare_vt[match.group(1) if match else "other"] += 1
         else:
             cell_area += area
             match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
@@ -52,17 +63,26 @@ def main():
           f"{len(macros) - macros.count(MACRO)} other blocks (expected {MACRO_COUNT} and none)")
     check(not unknown, "every logic cell is an ASAP7 LVT, RVT or SLVT cell"
           + (f" ({len(unknown)} not, e.g. {unknown[0]})" if unknown else ""))
+    spares = sum(spare_vt.values())
     logic = sum(vt_count.values()) + len(unknown)
     print(f"      {logic} logic cells: LVT {vt_count['L']}, RVT {vt_count['R']}, SLVT {vt_count['SL']} "
           f"({taps} taps and {fill} fill or decap cells not counted)")
+    print(f"      {spares} spare cells in {len(spare_groups)} groups: LVT {spare_vt['L']}, RVT {spare_vt['R']}, "
+          f"SLVT {spare_vt['SL']}, other {spare_vt['other']}, {spare_area:.0f} um2")
     share = 100.0 * vt_count["SL"] / logic if logic else 100.0
     check(logic > 0 and share <= SLVT_MAX, f"SLVT share {share:.1f}% of logic cells (at most {SLVT_MAX:.0f}%)")
+    if logic:
+        print(f"      SLVT share {100.0 * (vt_count['SL'] + spare_vt['SL']) / (logic + spares):.1f}% "
+              "of logic and spare cells")
 
     # utilization
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu**2
     print(f"      core {core_area:.0f} um2, macros {macro_area:.0f} um2, standard cells {cell_area:.0f} um2 "
           "with taps, without fill")
+    print(f"      standard cells {cell_area + spare_area:.0f} um2 with taps and spares, without fill")
+    # Utilization counts the spares, since they take their sites like any other cell.
+    cell_area += spare_area
     print(f"      utilization {100.0 * cell_area / (core_area - macro_area):.1f}% of the core less macros, "
           f"{100.0 * cell_area / core_area:.1f}% of the whole core, "
           f"{100.0 * (cell_area + macro_area) / core_area:.1f}% with the macros")

@@ -309,10 +309,35 @@ def clock_of(flop):
     return source.getName() if isinstance(source, odb.dbBTerm) else None
 
 
+def spare_flop(inst):
+    """A spare group's flop: named as one, D and CLK on a net that only a tie cell drives, QN open."""
+    if not re.fullmatch(r"spare_\d+_\d+_dff", inst.getName()):
+        return False
+    tie = inst.findITerm("D").getNet()
+    clock = inst.findITerm("CLK").getNet()
+    if tie is None or clock is None or clock.getId() != tie.getId() or tie.getBTerms():
+        return False
+    drivers = [term for term in tie.getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("TIELO"):
+        return False
+    output = inst.findITerm("QN").getNet()
+    return output is None or (len(output.getITerms()) == 1 and not output.getBTerms())
+
+
 def check_scan(block, require, spread):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
-    check(not plain, "every flop is a scan flop" + (f" ({len(plain)} not, e.g. {plain[0]})" if plain else ""))
+    # Spare flops stay out of the chains. Any other flop, or a spare flop wired into the logic,
+    # is a flop outside the chains.
+    plain = []
+    spares = 0
+    for inst in block.getInsts():
+        if re.match(r"DFF", inst.getMaster().getName()):
+            if spare_flop(inst):
+                spares += 1
+            else:
+                plain.append(inst.getName())
+    check(not plain, "every flop is a scan flop" + (f" ({len(plain)} not, e.g. {plain[0]})" if plain else "")
+          + f", {spares} tied-off spare flops apart")
     enable = block.findBTerm("scan_en")
     enable_net = enable.getNet() if enable else None
     loose = [flop.getName() for flop in flops if flop.findITerm("SE").getNet() is None]

@@ -5,6 +5,10 @@
 # still gives the traced chains. The failing case was made that way, from a copy of vesoul_rf.v
 # whose first flop of chain 5 had .SI(scan_in[5]) edited to .SI(1'b0):
 #   SCAN_NETLIST=build/scan/bad/vesoul_rf_cut.v scripts/scan_shift.sh build/flow/4_place.odb build/scan/bad
+# The count of flops outside the chains was seen to fail on the database of make
+# check-spares-negative, in which a spare flop drives a scan flop's D pin ("flops outside the
+# chains that are not spares: 1, e.g. spare_0_0_dff"):
+#   scripts/scan_shift.sh build/spares_negative/planted.odb build/scan/planted
 set -u -o pipefail
 
 database=${1:-build/flow/4_place.odb}
@@ -68,6 +72,14 @@ traced=$(awk '{sum += $2} END {print sum + 0}' "$out/chains.txt")
 flops=$(awk '$1 == "scan_flops" {print $2}' "$out/netlist_checks.txt")
 echo "traced chains hold $traced of $flops scan flops"
 [ "$traced" = "$flops" ] || status=1
+spares=$(awk '$1 == "spare_flops" {print $2}' "$out/netlist_checks.txt")
+echo "spare flops outside the chains: ${spares:-not counted}"
+[ -n "$spares" ] || status=1
+plain=$(awk '$1 == "plain_flop" {print $2}' "$out/netlist_checks.txt")
+if [ -n "$plain" ]; then
+  echo "flops outside the chains that are not spares: $(echo "$plain" | wc -l), e.g. $(echo "$plain" | head -1)"
+  status=1
+fi
 shadowed=$(awk '$1 == "shadowed_port" {print $2}' "$out/netlist_checks.txt" | tr '\n' ' ')
 if [ -n "$shadowed" ]; then
   echo "ports with a second driver in the written netlist: $shadowed"

@@ -29,13 +29,44 @@ proc driver_of {net} {
   return NULL
 }
 
-# chains, traced from each scan_out back to its scan_in
+# A spare group's flop: named as one, D and CLK on a net that only a tie cell drives, QN open
+proc spare_flop {inst} {
+  if {![regexp {^spare_\d+_\d+_dff$} [$inst getName]]} {
+    return 0
+  }
+  set tie [[$inst findITerm D] getNet]
+  if {$tie eq "NULL" || [[$inst findITerm CLK] getNet] ne $tie || [llength [$tie getBTerms]] > 0} {
+    return 0
+  }
+  set driver [driver_of $tie]
+  if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]
+      || ![string match "TIELO*" [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm QN] getNet]
+  return [expr {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)}]
+}
+
+# flops
+# Spare flops stay out of the chains. Any other plain flop, or a spare flop wired into the
+# logic, is a flop outside the chains.
 set scan_flops 0
+set spare_flops 0
+set plain_flops {}
 foreach inst [$block getInsts] {
-  if {[string match "SDF*" [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match "SDF*" $master]} {
     incr scan_flops
+  } elseif {[string match "DFF*" $master]} {
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      lappend plain_flops [$inst getName]
+    }
   }
 }
+
+# chains, traced from each scan_out back to its scan_in
 set file [open $out/chains.txt w]
 set chain 0
 while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
@@ -84,8 +115,13 @@ close $file
 
 set file [open $out/netlist_checks.txt w]
 puts $file "scan_flops $scan_flops"
+puts $file "spare_flops $spare_flops"
+foreach name $plain_flops {
+  puts $file "plain_flop $name"
+}
 foreach name $shadows {
   puts $file "shadowed_port $name"
 }
 close $file
-puts "wrote $out/vesoul_rf.v, $chain chains traced, $scan_flops scan flops, [llength $shadows] ports shadowed by a net"
+puts "wrote $out/vesoul_rf.v, $chain chains traced, $scan_flops scan flops, $spare_flops spare flops,\
+  [llength $plain_flops] other flops, [llength $shadows] ports shadowed by a net"
