@@ -465,8 +465,11 @@ come from the review of the hold and power recovery of release 1.2.
      - high
      - The offset is set and measured at FF, and the goal is at most half of release 1.1's own
        count of hold-fixing cells.
-     - Planned: the tree stage with the new schedule, its hold cells counted by class before a
-       route starts, against the count of release 1.1's final database.
+     - Run cts-4: the tree stage with each schedule, hold cells counted by class before any route.
+       The SRAM driver per level-three node puts the SRAM pins 23.3 ps ahead of their launchers at
+       FF and leaves no hold cell on an SRAM input. Scan and port cells, which the schedule does not
+       touch, are cut by the HB4xp67 delay cell and a 5 ps margin: 1,633 hold cells after global
+       route against 5,248 in release 1.1 (run hold-1). The routed count is still to come.
    * - H2
      - The skew window leaves about 40 ps for the offset at SS. In run route-8 the latest sink
        arrives at 308.8 ps at SS, so no sink may arrive before 228.8 ps, and the earliest SRAM pin
@@ -477,8 +480,9 @@ come from the review of the hold and power recovery of release 1.2.
      - The SRAMs move as far as the 80 ps window over every sink allows, and the latest branch
        (the collector registers) is brought earlier to widen it. Port registers keep their
        arrival.
-     - Planned: ``make clock-report`` over every sink at SS and FF on the tree stage and the final
-       database, and sign-off's port skew.
+     - Run cts-4: ``make clock-report`` on the tree stage, 331.5 ps and 59.0 ps at SS, 238.1 ps and
+       39.1 ps at FF, with the port registers within -30.9 to +7.4 ps of the registers' mean at SS.
+       Planned: the same on the final database, and sign-off's port skew.
    * - H3
      - A spare flop fails the project's scan check and can stop the tree builder.
        ``scripts/check_floorplan.py`` fails on any flop outside a chain, and a dont_touch flop
@@ -486,8 +490,11 @@ come from the review of the hold and power recovery of release 1.2.
      - high
      - Spares are placed after both trees, and the own checks count ``spare_*`` cells apart from
        the logic, the flops and the chains.
-     - Planned: the scan and floorplan checks pass with the spares and fail once on a planted
-       spare wired into the logic; a check of the spares on the final database.
+     - ``make check-spares-negative``: a spare flop's output planted on a scan flop's D fails both
+       ``scripts/check_spares.py`` and ``scripts/check_floorplan.py``; missing, moved, misnamed and
+       untied spares were each seen to fail the spare check. The tree builder ran before the spares
+       in run cts-4, and the floorplan, cell and spare checks and the scan shift passed on a tree
+       database with spares. Planned: the same on the final database.
    * - H4
      - The hold-cell baseline came from the wrong database. The 5,408 cells were counted at
        placement in run cts-3, before the port buffers, the hold repair at global route and the
@@ -495,4 +502,7 @@ come from the review of the hold and power recovery of release 1.2.
      - low
      - Release 1.1's final database (run eco1-2) is counted first, by class, and the cell, area
        and power goals are set against it.
-     - Planned: that count, with the power by group, as a run record.
+     - Run hold-1: 5,248 hold cells in release 1.1's final database (933 SRAM write data, 55 SRAM
+       address and enables, 1,534 port registers, 2,716 scan inputs, 10 other), and its 173.289 mW
+       split by group, equal to sign-off's figure. The plan had the SRAM inputs carrying most of
+       them; the count showed the scan and port paths do.

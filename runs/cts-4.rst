@@ -123,6 +123,13 @@ parasitics and the ECO to the release's own margin, so 5 ps is used at both stag
 ``stage_data_q`` earlier was not tried: it launches into every write slot, and an earlier launch
 would move the hold cells there.
 
+A size and Vt recovery (``repair_timing -recover_power 100``) was also tried at the tree stage,
+before the hold repair. It took 181 um2 of standard cells off the tree stage (32,246 to 32,065 um2
+with the macros) but left setup at -521.9 ps after global route, against -53.9 ps without it, and
+-9.2 ps (6 endpoints) after that stage's repair, so it is not in the flow. The same recovery after
+global route's setup repair took 117 um2 but left +9.7 ps of setup there, where the flow keeps 25
+for the route.
+
 The chosen flow
 ---------------
 

@@ -144,8 +144,8 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 417c09b, the folded source: 5 passed,
-  0 failed, 11 minutes).
+- CI passes in a clean clone with an empty HOME (commit f3b7ad2, release 1.2's flow: 5 passed,
+  0 failed, 10 minutes).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -165,11 +165,18 @@ a report, a review or a failing test, written in its commit.
 
 Open (`signoff/pending` is empty: no sign-off item fails).
 
-- Release 1.2 (hold and power recovery): the count of release 1.1's hold-fixing cells and power
-  by group, the early SRAM clock schedule, the spare cells, the ECO rounds' stop (row E4), its
-  goals (hold-fixing cells at most half of release 1.1's, at most 68,000 logic cells with spares
-  apart, at most 10,000 um2 of standard cells with the spares, at most 172.0 mW in the power virus,
-  setup at least +15 ps at SS and hold +5 ps at FF) and its one-piece sign-off run.
+- Release 1.2 (hold and power recovery) is built to global route and not yet signed off. Its
+  goals are at most 2,624 hold cells (half of release 1.1's), at most 68,000 logic cells with
+  spares apart, at most 10,000 um2 of standard cells with the spares, at most 172.0 mW in the power
+  virus, setup at least +15 ps at SS and hold +5 ps at FF. Done so far: the count of release 1.1
+  (run hold-1: 5,248 hold cells, 933 of them on SRAM write data, 2,716 on scan inputs and 1,534
+  behind input ports; 173.289 mW split by group), the SRAM clocks one stage early, the HB4xp67
+  hold repair and the spare cells (run cts-4: 1,633 hold cells, 66,953 logic cells and 9,976 um2
+  after global route, `core_clk` 331.5 ps and 59.0 ps of skew at SS at the tree stage), the ECO
+  rounds' stop (row E4) and the goals in `signoff/vesoul_rf.toml`. Open: the detailed route, the
+  ECO and the final database, the power of the new tree and hold cells (not yet measured), the
+  area margin (24 um2 below the goal after global route, before routing and the ECO), the
+  one-piece `make signoff`, and release 1.2's Liberty views and spare list under `views/`.
 
 These are the weaknesses we know of:
 
@@ -261,7 +268,7 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 11 minutes in a clean clone with an empty HOME on this machine at commit 417c09b (5 passed,
+took 10 minutes in a clean clone with an empty HOME on this machine at commit f3b7ad2 (5 passed,
 0 failed), mostly global placement.
 
 | Command | What it does |
@@ -279,7 +286,11 @@ took 11 minutes in a clean clone with an empty HOME on this machine at commit 41
 | `make mutant-proof` | model checks (SymbiYosys, Yices) of the write buffer against three hand mutants of its age logic and a bad one that must fail (18 minutes at four processes in run mutants-eco1-1, outside CI) |
 | `make xcheck-netlist` | four-state reset check with an aged head on a gate netlist (`XCHECK_NETLIST`, by default the final one) |
 | `make clock-report` | `core_clk` insertion and skew at SS and FF, against 350 ps and 80 ps |
-| `make check-cells` | SLVT share, utilization and outline of a database |
+| `make check-cells` | SLVT share, utilization and outline of a database, with the spare cells counted apart |
+| `make check-spares`, `make check-spares-negative` | the spare groups of the final database (count, pitch, ties, nothing else connected), and the same check failing on a planted spare wired into the logic |
+| `make spare-list` | the hand-off list of spare groups and cells (`build/handoff/vesoul_rf_spares.csv`) |
+| `make hold-count` | hold cells of a database (`HOLD_DB`) by the class of the pins they drive; `HOLD_MAX` fails a larger count |
+| `make power-groups` | power-virus power at SS by group of cells, the virus run made again on the database's netlist (10 minutes, outside CI) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-sim` | shift through all 17 scan chains of the placed netlist (outside CI, about 3 minutes) |
