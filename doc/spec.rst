@@ -898,7 +898,10 @@ buffers (over the collectors) become BUFx16f, which takes the latest sink about 
 The hold repair uses the kit's longest delay cell, ``HB4xp67`` (34 ps at FF against 13 ps for a
 ``BUFx2``, at 1.4 times its area), so an input short of 30 ps takes one cell and not three, and it
 repairs to 5 ps at the tree stage and after global route instead of 10. The timing ECO repairs to
-6 ps of hold and 16 ps of setup, one above the release's goals. The port registers stay at their old arrival, within the port
+6 ps of hold and 16 ps of setup, one above the release's goals. The clock-gate copies and register leaf buffers
+are LVT from release 1.2 on (the trunk, the H-tree and the SRAM buffers stay SLVT): they switch
+every cycle, and an SLVT cell takes about 45% more energy per edge, so this takes about 1.1 mW off
+the power virus for 8 ps more insertion (run cts-4). The port registers stay at their old arrival, within the port
 skew limit, so the port budgets are unchanged. Paths into the SRAMs lose the offset at setup at SS
 and paths out of them gain it. The merge of a partial write starts and ends at the same SRAM clock
 pin, so it is unaffected.

@@ -19,7 +19,9 @@ proc sized_master {sizes loads} {
   }
   return [[ord::get_db] findMaster $name]
 }
-set gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 1000 ICGx4_ASAP7_75t_SL}
+# The copies switch every cycle, and an SLVT gate takes about 45% more energy per edge than an
+# LVT one, so they are LVT: 1.1 mW less in the power virus for 8 ps more insertion (run cts-4).
+set gate_sizes {3 ICGx1_ASAP7_75t_L 8 ICGx2_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
 
 # Registers split in two along the longer side of their box, until each group is small enough
 # in count and in width plus height

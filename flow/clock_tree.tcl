@@ -14,7 +14,8 @@ set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set half_master $leaf_master
 set half_offset [expr {round(5.4 * $dbu)}]
 set half_sizes {8 BUFx12_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL}
-set leaf_sizes {3 BUFx4_ASAP7_75t_SL 8 BUFx6f_ASAP7_75t_SL 1000 BUFx12_ASAP7_75t_SL}
+# register leaf buffers LVT, as the clock gate copies (clock_gates.tcl)
+set leaf_sizes {3 BUFx4_ASAP7_75t_L 8 BUFx6f_ASAP7_75t_L 1000 BUFx12_ASAP7_75t_L}
 set leaf_size 16
 set leaf_span [expr {30 * $dbu}]
 set last_size 12

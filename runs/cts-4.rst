@@ -181,6 +181,45 @@ rows (46.0% utilization), and everything from the floorplan on was run again at 
 The tree-stage clock report passes at both corners (``make clock-report`` on the tree database).
 Release 1.1's tree stage read 345.1 ps and 70.4 ps of skew at SS.
 
+Power of the tree
+-----------------
+
+The power-virus power was estimated on tree-stage and global-route databases with placement
+parasitics, the virus run made again on each netlist as ``make power-groups`` does. The estimate
+reads low against extraction: release 1.0's global-route database gives 172.9 mW against its
+signed-off 173.2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, placement estimate
+     - Clock tree and gates (mW)
+     - Hold cells (mW)
+     - Total as signed off (mW)
+   * - Release 1.0, global route
+     - 10.08
+     - 0.50
+     - 172.90
+   * - Release 1.2 flow, global route
+     - 10.10
+     - 0.14
+     - 172.77
+   * - Release 1.2 flow, tree stage
+     - 10.10
+     - 0.07
+     - 172.37
+   * - The same with LVT clock-gate copies and leaf buffers, tree stage
+     - 8.97
+     - 0.07
+     - 171.27
+
+So the hold cells give back only 0.36 mW, and the new tree costs what it saves elsewhere. The
+clock-gate copies and leaf buffers are SLVT, whose switching energy in the kit is about 45% above
+LVT's (``BUFx2`` at SS: 0.219 against 0.151 in the internal power tables), and they switch every cycle. As LVT they take
+1.13 mW off the tree for 7.9 ps more insertion and skew at SS (339.4 and 66.9 ps, against 331.5
+and 59.0), and the hold repair adds 113 cells (1,396). The trunk, the H-tree and the SRAM buffers
+stay SLVT. This is the next change of the flow, and it has not been routed.
+
 What was not checked
 --------------------
 
