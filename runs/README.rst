@@ -290,6 +290,17 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - -
      - 10,185 (9,976 without taps, spares included)
      - `cts-4 <cts-4.rst>`_
+   * - route-9
+     - release 1.1's RTL (417c09b), flow f3b7ad2
+     - release 1.2's detailed route (0 violations in seven passes, 38.5 min, 40.0 GB) and three
+       timing-ECO rounds; stopped by the end of the session in the rounds, no final database
+     - -6.7 (ECO round 3 input)
+     - -
+     - 5.4 (FF, flow)
+     - 0
+     - 0 after the main route; 10 router markers left by the second ECO round's route
+     - -
+     - `route-9 <route-9.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,
 `bist-2 <bist-2.rst>`_), the own checks (`own-checks <own-checks.rst>`_) and the model checks of

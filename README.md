@@ -165,7 +165,7 @@ a report, a review or a failing test, written in its commit.
 
 Open (`signoff/pending` is empty: no sign-off item fails).
 
-- Release 1.2 (hold and power recovery) is built to global route and not yet signed off. Its
+- Release 1.2 (hold and power recovery) is routed once (run route-9) and not yet signed off. Its
   goals are at most 2,624 hold cells (half of release 1.1's), at most 68,000 logic cells with
   spares apart, at most 10,000 um2 of standard cells with the spares, at most 172.0 mW in the power
   virus, setup at least +15 ps at SS and hold +5 ps at FF. Done so far: the count of release 1.1
@@ -173,10 +173,18 @@ Open (`signoff/pending` is empty: no sign-off item fails).
   behind input ports; 173.289 mW split by group), the SRAM clocks one stage early, the HB4xp67
   hold repair and the spare cells (run cts-4: 1,633 hold cells, 66,953 logic cells and 9,976 um2
   after global route, `core_clk` 331.5 ps and 59.0 ps of skew at SS at the tree stage), the ECO
-  rounds' stop (row E4) and the goals in `signoff/vesoul_rf.toml`. Open: the detailed route, the
-  ECO and the final database, the power of the new tree and hold cells (not yet measured), the
-  area margin (24 um2 below the goal after global route, before routing and the ECO), the
-  one-piece `make signoff`, and release 1.2's Liberty views and spare list under `views/`.
+  rounds' stop (row E4) and the goals in `signoff/vesoul_rf.toml`. Run route-9 routed it clean
+  (0 violations, about 1,600 `HB4xp67` with no pin-access fault) and ran three timing-ECO rounds
+  (1,931 hold cells after them) before the session ended; hold converged there, setup did not yet
+  (+14.5, +2.2, -6.7 ps at the rounds' inputs), and the second round's route left 10 router
+  markers that nothing in the rounds stops on. The power-virus power, estimated with placement
+  parasitics, is 172.77 mW after global route against release 1.0's 172.90 mW by the same method:
+  the hold cells save 0.36 mW and the goal of 172.0 mW needs more, so the clock-gate copies and
+  register leaf buffers are now LVT (commit 42b2a44, 1.1 mW less at the tree stage, not yet
+  routed). Open: a routed and finished database with that tree, the ECO rounds' convergence and
+  their router markers, the power and area of a routed database (area 24 um2 under the goal after
+  global route, before the ECO), the one-piece `make signoff`, and release 1.2's Liberty views and
+  spare list under `views/`.
 
 These are the weaknesses we know of:
 
