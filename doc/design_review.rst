@@ -469,7 +469,8 @@ come from the review of the hold and power recovery of release 1.2.
        The SRAM driver per level-three node puts the SRAM pins 23.3 ps ahead of their launchers at
        FF and leaves no hold cell on an SRAM input. Scan and port cells, which the schedule does not
        touch, are cut by the HB4xp67 delay cell and a 5 ps margin: 1,633 hold cells after global
-       route against 5,248 in release 1.1 (run hold-1). The routed count is still to come.
+       route against 5,248 in release 1.1 (run hold-1), and 1,931 after three timing-ECO rounds of
+       run route-9, which did not reach a final database.
    * - H2
      - The skew window leaves about 40 ps for the offset at SS. In run route-8 the latest sink
        arrives at 308.8 ps at SS, so no sink may arrive before 228.8 ps, and the earliest SRAM pin
