@@ -144,8 +144,8 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit f3b7ad2, release 1.2's flow: 5 passed,
-  0 failed, 10 minutes).
+- CI passes in a clean clone with an empty HOME (commit 85ae254, release 1.2's flow: 5 passed,
+  0 failed, 578 s).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -276,8 +276,8 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 10 minutes in a clean clone with an empty HOME on this machine at commit f3b7ad2 (5 passed,
-0 failed), mostly global placement.
+took 10 minutes in a clean clone with an empty HOME on this machine at commit 85ae254 (5 passed,
+0 failed), mostly global placement; the commits after it change only documents.
 
 | Command | What it does |
 |---|---|
