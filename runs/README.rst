@@ -293,10 +293,11 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
    * - route-9
      - release 1.1's RTL (417c09b), flow f3b7ad2
      - release 1.2's detailed route (0 violations in seven passes, 38.5 min, 40.0 GB) and three
-       timing-ECO rounds; stopped by the end of the session in the rounds, no final database
-     - -6.7 (ECO round 3 input)
+       timing-ECO rounds (five reached); stopped by the end of the session in the rounds, no final
+       database
+     - 23.7 (ECO round 5 input)
      - -
-     - 5.4 (FF, flow)
+     - 6.0 (FF, flow)
      - 0
      - 0 after the main route; 10 router markers left by the second ECO round's route
      - -

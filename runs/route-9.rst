@@ -6,7 +6,7 @@ SLVT clock-gate copies and leaf buffers) from global route through detailed rout
 timing ECO rounds, at 12 threads, in the build folder of run cts-4. It was started to learn whether
 about 1,600 ``HB4xp67`` hold cells route clean and what the route and the ECO take back from the
 margins. The session ended while the ECO rounds were still running, so there is no final database,
-no extraction of our own beyond the ECO's, and no sign-off.
+no extraction beyond the ECO's own, and no sign-off.
 
 Detailed route
 --------------
@@ -58,19 +58,38 @@ Timing ECO rounds
      - 6
      - 10
      - 24
+   * - 4
+     - +23.7
+     - +6.0
+     - 0 (one pin 1.2% inside, under the 5% margin)
+     - 1
+     - 4
+   * - 5
+     - +23.7
+     - +6.0
+     - 18
+     - 0
+     - 2
 
 Each round repairs to 16 ps of setup and 6 ps of hold, so the first round has hundreds of hold
 endpoints between 0 and 6 ps to repair on extracted parasitics; the global-route repair had left
-them at 5 ps on its estimate. The hold cells added fall from 221 to 10, so hold converges. Setup
-does not yet: each round's route also reroutes the nets within 0.5 um of the changed cells (4,031
+them at 5 ps on its estimate. The hold cells added
+fall from 221 to 1, so hold converges, and setup came back to +23.7 ps at the fourth round. Setup
+swung on the way: each round's route also reroutes the nets within 0.5 um of the changed cells (4,031
 in the first round), and the worst path moved from +14.5 to -6.7 ps as they were rerouted. The
 second round's route ended with 5 router markers, its mend round routed 2 nets again and left 10
 (``mend round 1: 2 nets routed again, violations 5 -> 10``), and the rounds went on: nothing in
 ``flow/eco_rounds.sh`` stops on markers that an ECO route leaves. That is a fault of the flow to
-fix before the next run, since the next round routes only its own nets and the markers would
-reach sign-off. A round took about 25 minutes, mostly the route of the near nets at up to 36 GB.
+fix before the next run, since the next round routes only its own nets and the markers could
+reach sign-off (the third round's route reported 0 markers, but we did not check whether its
+report covers the second round's). The first two rounds took about 25 minutes each, mostly the
+route of the near nets at up to 36 GB, and the later ones a few minutes.
 
-Counts so far: 1,633 hold cells after global route and 298 added by three rounds, 1,931 in all
+Slew did not settle: the fourth round's route, of 4 nets and those beside them, left 18 pins over
+the limit at the fifth round's input, against none at the fourth's. The sixth and last round was
+running when this record was written, and the run stops with the session.
+
+Counts so far: 1,633 hold cells after global route and 299 added by four rounds, 1,932 in all
 against the goal of 2,624.
 
 What follows

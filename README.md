@@ -175,9 +175,10 @@ Open (`signoff/pending` is empty: no sign-off item fails).
   after global route, `core_clk` 331.5 ps and 59.0 ps of skew at SS at the tree stage), the ECO
   rounds' stop (row E4) and the goals in `signoff/vesoul_rf.toml`. Run route-9 routed it clean
   (0 violations, about 1,600 `HB4xp67` with no pin-access fault) and ran three timing-ECO rounds
-  (1,931 hold cells after them) before the session ended; hold converged there, setup did not yet
-  (+14.5, +2.2, -6.7 ps at the rounds' inputs), and the second round's route left 10 router
-  markers that nothing in the rounds stops on. The power-virus power, estimated with placement
+  (1,932 hold cells after four rounds) before the session ended; hold converged there and setup
+  came back to +23.7 ps at the fourth round after +14.5, +2.2 and -6.7 ps, but slew did not settle
+  (18 pins over the limit after the fourth round's route), and the second round's route left 10
+  router markers that nothing in the rounds stops on. The power-virus power, estimated with placement
   parasitics, is 172.77 mW after global route against release 1.0's 172.90 mW by the same method:
   the hold cells save 0.36 mW and the goal of 172.0 mW needs more, so the clock-gate copies and
   register leaf buffers are now LVT (commit 42b2a44, 1.1 mW less at the tree stage, not yet
