@@ -174,7 +174,7 @@ Open (`signoff/pending` is empty: no sign-off item fails).
   hold repair and the spare cells (run cts-4: 1,633 hold cells, 66,953 logic cells and 9,976 um2
   after global route, `core_clk` 331.5 ps and 59.0 ps of skew at SS at the tree stage), the ECO
   rounds' stop (row E4) and the goals in `signoff/vesoul_rf.toml`. Run route-9 routed it clean
-  (0 violations, about 1,600 `HB4xp67` with no pin-access fault) and ran three timing-ECO rounds
+  (0 violations, about 1,600 `HB4xp67` with no pin-access fault) and ran five timing-ECO rounds
   (1,932 hold cells after four rounds) before the session ended; hold converged there and setup
   came back to +23.7 ps at the fourth round after +14.5, +2.2 and -6.7 ps, but slew did not settle
   (18 pins over the limit after the fourth round's route), and the second round's route left 10
