@@ -49,7 +49,7 @@ Release 1.2 is in progress: a new implementation of release 1.1's function from 
 for it (same ports, pins, outline, LEF, function and bench), with the SRAM clocks scheduled early to
 cut the hold-fixing cells and their power, and spare cells for metal-only fixes (doc/spec.rst, Hold
 and power recovery, and Spare cells). `rtl/`, `tb/`, `model/` and `tests/` hold release 1.1's
-source, and `design.json` runs its bench. It is not yet built or signed off.
+source, and `design.json` runs its bench. It has been routed once (run route-9) and is not yet signed off.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
