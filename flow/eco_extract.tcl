@@ -9,5 +9,10 @@ read_db $build/$::env(ECO_INPUT)
 file mkdir $build/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/reports/6_eco_before.spef.partial
-file rename -force $build/reports/6_eco_before.spef.partial $build/reports/6_eco_before.spef
+# The recovery stage (flow/recover.tcl) writes its own file.
+set spef $build/reports/6_eco_before.spef
+if {[info exists ::env(EXTRACT_SPEF)]} {
+  set spef $build/reports/$::env(EXTRACT_SPEF)
+}
+write_spef $spef.partial
+file rename -force $spef.partial $spef

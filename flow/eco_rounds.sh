@@ -20,8 +20,25 @@ stage() {
     || { tail -20 "$logs/$2.log"; exit 1; }
 }
 
+# Router violations that the last ECO route left. A round's route can leave markers that its
+# mending does not clear (run route-9's second round: 5, then 10 after the mend), and a later
+# round that finds nothing to repair routes nothing, so the result would carry them unseen. The
+# count of the route that made the result is written to reports/6_eco_left.txt and printed. It
+# does not stop the flow: the router's markers in an ECO route also judge the held nets' copies
+# (special wires), which are not the wires that sign-off reads, so sign-off's routing and DRC
+# checks of the final database and GDS decide.
+left=0
+check_left() {
+  echo "$left" > "$reports/6_eco_left.txt"
+  if [ "$left" -gt 0 ]; then
+    echo "eco: WARNING, the last ECO route left $left router violations (reports/6_eco_drc.rpt); sign-off's routing check decides"
+  else
+    echo "eco: the last ECO route left no router violation"
+  fi
+}
+
 for round in $(seq 1 "$ECO_ROUNDS"); do
-  export ECO_INPUT=6_route.odb
+  export ECO_INPUT=6_recover.odb
   if [ "$round" -gt 1 ]; then
     mv -f "$FLOW_BUILD/6_eco.odb" "$FLOW_BUILD/6_eco_input.odb"
     ECO_INPUT=6_eco_input.odb
@@ -35,6 +52,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   if ! grep -q '[^[:space:]]' "$reports/6_eco_cells.txt" "$reports/6_eco_nets.txt"; then
     cp "$FLOW_BUILD/$ECO_INPUT" "$FLOW_BUILD/6_eco.odb"
     echo "eco round $round: no cell changed, done"
+    check_left
     exit 0
   fi
   cp "$reports/6_eco_nets.txt" "$reports/6_eco_nets_$round.txt"
@@ -45,7 +63,11 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     "$OPENROAD" -python -exit flow/eco_route.py > "$logs/6_eco_route_$round.log" 2>&1 \
     || { tail -20 "$logs/6_eco_route_$round.log"; exit 1; }
   grep -h "^eco route:" "$logs/6_eco_route_$round.log" | sed "s/^/round $round: /"
+  left=$(sed -n 's/^eco route: \([0-9][0-9]*\) violations left$/\1/p' "$logs/6_eco_route_$round.log")
+  [ -n "$left" ] || { echo "eco: no count of violations left in 6_eco_route_$round.log"; exit 1; }
+  cp "$reports/6_eco_drc.rpt" "$reports/6_eco_drc_round_$round.rpt"
   cp "$reports/6_eco_near_nets.txt" "$reports/6_eco_near_nets_$round.txt"
   stage flow/eco_finish.tcl "6_eco_finish_$round"
 done
 echo "eco: $ECO_ROUNDS rounds used; the last round's result was not extracted and checked again"
+check_left

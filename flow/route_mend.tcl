@@ -18,6 +18,23 @@ proc marker_nets {report} {
   return [dict keys $nets]
 }
 
+# Instance names in a marker file ("srcs: inst:NAME ..."), unescaped as the database keeps them
+proc marker_insts {report} {
+  set insts {}
+  if {![file exists $report]} {
+    return $insts
+  }
+  foreach line [split [exec cat $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {[regexp {^inst:(.+)$} $src -> name]} {
+        dict set insts $name 1
+      }
+    }
+  }
+  return [dict keys $insts]
+}
+
 # Violations in a marker file; a missing file is an error, never a zero.
 proc marker_count {report} {
   if {![file exists $report]} {
@@ -70,6 +87,21 @@ proc mend_routes {report rounds end_iter save} {
   set violations [marker_count $report]
   for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
     set ripped 0
+    # A marker can name a cell instead of a second net (a held wire against a cell's pin): the
+    # regular nets on that cell's pins lose their wires too.
+    foreach name [marker_insts $report] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr ripped
+        }
+      }
+    }
     foreach name [marker_nets $report] {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial]} continue

@@ -8,6 +8,7 @@ ECO ?= repair
 # ECO rounds at most; each round's result is checked by the next (flow/eco_rounds.sh). In run
 # route-7 the rounds found 28, 6 and 2 nets to repair, so 4 rounds could end on an unchecked repair.
 ECO_ROUNDS ?= 6
+RECOVER ?= vt
 
 ORFS_FLOW ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(ORFS_FLOW)/platforms/asap7
@@ -20,12 +21,13 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 VIEW_SDC ?= constraints/func.sdc
 BACKEND_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: cts grt route eco final gds views final-picture clock-report FORCE
+.PHONY: cts grt route eco recover final gds views final-picture clock-report FORCE
 
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_1_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
+recover: $(FLOW_BUILD)/6_recover.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
 views: $(FLOW_RESULTS)/vesoul_rf_ss.lib $(FLOW_RESULTS)/vesoul_rf_ff.lib
@@ -72,8 +74,17 @@ $(FLOW_BUILD)/stamps/6_route: $(FLOW_BUILD)/6_1_grt.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/6_route
 	$(call backend_stage,flow/route.tcl,6_route)
 
+# Threshold-voltage recovery where the routed database has setup slack, ahead of the timing ECO (flow/recover.tcl): swaps
+# within one footprint, so no wire changes. RECOVER=none passes the database through.
+$(FLOW_BUILD)/stamps/6_recover: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/recover.tcl flow/eco_extract.tcl flow/corners.tcl,$(RECOVER))
+
+$(FLOW_BUILD)/6_recover.odb: $(FLOW_BUILD)/stamps/6_recover
+	$(call backend_stage,flow/eco_extract.tcl,6_recover_extract,ECO_INPUT=6_route.odb EXTRACT_SPEF=6_recover_before.spef)
+	$(call backend_stage,flow/recover.tcl,6_recover,RECOVER=$(RECOVER))
+
 # timing ECO on extracted parasitics
-$(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
+$(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_recover.odb FORCE
 	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.py flow/eco_route.tcl flow/eco_finish.tcl flow/route_mend.tcl flow/corners.tcl,$(ECO) $(ECO_ROUNDS))
 
 # Rounds of repair and route, the ECO's nets routed with every other net held (flow/eco_route.py),

@@ -7,6 +7,9 @@ PYTHON ?= python3
 HOLD_DB ?= $(FLOW_RESULTS)/final.odb
 HOLD_MAX ?=
 
+# Release 1.2's bound on hold cells: half of release 1.1's 5,248 (run hold-1).
+HOLD_MAX_RELEASE = 2624
+
 .PHONY: hold-count power-groups
 
 hold-count:

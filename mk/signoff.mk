@@ -9,7 +9,7 @@ SIGNOFF_STEPS_DIR = $(BUILD)/signoff/steps
 # extra arguments of the signoff command, such as -j 12 --record
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = build signoff clock-report scan-sim xcheck xcheck-netlist check-floorplan check-cells \
-	check-spares check-spares-negative view-check bist-netlist
+	hold-count check-spares check-spares-negative view-check bist-netlist
 
 .PHONY: check-cells
 
@@ -54,6 +54,7 @@ signoff-own:
 	$(call signoff_step,check-floorplan,$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py \
 		--require-scan $(FLOW_BUILD)/2_floorplan.odb $(FINAL_DB))
 	$(call signoff_step,check-cells,$(OPENROAD) -python -no_init -exit scripts/check_cells.py $(FINAL_DB))
+	$(call signoff_step,hold-count,$(MAKE) --no-print-directory hold-count HOLD_MAX=$(HOLD_MAX_RELEASE))
 	$(call signoff_step,check-spares,$(MAKE) --no-print-directory check-spares)
 	$(call signoff_step,check-spares-negative,$(MAKE) --no-print-directory check-spares-negative)
 	$(call signoff_step,view-check,$(MAKE) --no-print-directory view-check THREADS=$(OWN_THREADS))

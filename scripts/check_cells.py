@@ -1,4 +1,5 @@
 """Vt mix, utilization and outline (openroad -python -no_init -exit check_cells.py DATABASE)."""
+import os
 import re
 import sys
 
@@ -10,6 +11,9 @@ SLVT_MAX = 28.0
 SPARE = re.compile(r"spare_(\d+_\d+)_[a-z0-9_]+")
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
+# Release 1.2's bound on logic cells, spares apart (release 1.1: 70,710). CHECK_CELLS_LOGIC_MAX
+# sets another bound, to see the check fail.
+LOGIC_MAX = int(os.environ.get("CHECK_CELLS_LOGIC_MAX", "68000"))
 
 
 def main():
@@ -69,6 +73,7 @@ def main():
           f"({taps} taps and {fill} fill or decap cells not counted)")
     print(f"      {spares} spare cells in {len(spare_groups)} groups: LVT {spare_vt['L']}, RVT {spare_vt['R']}, "
           f"SLVT {spare_vt['SL']}, other {spare_vt['other']}, {spare_area:.0f} um2")
+    check(0 < logic <= LOGIC_MAX, f"{logic} logic cells, spares apart (at most {LOGIC_MAX})")
     share = 100.0 * vt_count["SL"] / logic if logic else 100.0
     check(logic > 0 and share <= SLVT_MAX, f"SLVT share {share:.1f}% of logic cells (at most {SLVT_MAX:.0f}%)")
     if logic:
