@@ -20,6 +20,36 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
+# Marks for the picture (flow/picture.py): each spare group's centre, the SRAM clock drivers that
+# release 1.2's schedule puts one stage early (*_sram) and the SRAMs' own clock buffers
+# (clktree_sram_*), in um from the die's lower left corner.
+set marks [open $build/reports/${stage}_marks.txt w]
+set groups {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set cx [expr {($x + [$master getWidth] / 2.0) / $dbu}]
+  set cy [expr {($y + [$master getHeight] / 2.0) / $dbu}]
+  if {[regexp {^spare_(\d+_\d+)_} $name -> group]} {
+    dict lappend groups $group [list $cx $cy]
+  } elseif {[string match clktree_*_sram $name]} {
+    puts $marks "sram_driver $cx $cy"
+  } elseif {[string match clktree_sram_* $name]} {
+    puts $marks "sram_buffer $cx $cy"
+  }
+}
+dict for {group points} $groups {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  puts $marks "spare_group [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]"
+}
+close $marks
+
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -resolution 0.1 $build/reports/${stage}_full.png
 exit

@@ -150,7 +150,8 @@ final-picture: $(FLOW_RESULTS)/final.odb
 	rm -f $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/final_full.png
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -gui flow/picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
-	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/reports/final_full.png $(FLOW_BUILD)/reports/final.png 4
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/reports/final_full.png $(FLOW_BUILD)/reports/final.png 4 \
+		$(FLOW_BUILD)/reports/final_marks.txt 0.1
 	rm -f $(FLOW_BUILD)/reports/final_full.png
 	@test -s $(FLOW_BUILD)/reports/final.png || { echo "no layout picture"; exit 1; }
 
