@@ -215,6 +215,13 @@ proc driven_slew {inst} {
   return $worst
 }
 
+# The timer's running worst slack is not kept right through swapMaster: in run route-10's first
+# try it read -1,130 ps with no failing endpoint, and 1.5 ps once the delays were computed afresh.
+# Every batch and every pass of swapping back is therefore timed afresh before it is judged.
+proc retime {} {
+  sta::delays_invalid
+}
+
 proc meets {} {
   global setup_floor hold_floor slew_floor load_floor slew_count
   return [expr {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor
@@ -251,6 +258,7 @@ foreach threshold $thresholds {
     lassign $item inst from to
     $inst swapMaster $to
   }
+  retime
   set pass 0
   set back 0
   while {![meets]} {
@@ -275,6 +283,7 @@ foreach threshold $thresholds {
         lappend keep $item
       }
     }
+    retime
     timing_line [format "recover batch at %d ps, pass %d: %d swapped back" $threshold $pass [expr {[llength $batch] - [llength $keep]}]]
     if {[llength $keep] == [llength $batch]} {
       # no cell of the batch lies on what fails: the whole batch goes back
@@ -287,6 +296,7 @@ foreach threshold $thresholds {
       set keep {}
     }
     set batch $keep
+    retime
   }
   foreach item $batch {
     lassign $item inst from to
