@@ -906,6 +906,17 @@ skew limit, so the port budgets are unchanged. Paths into the SRAMs lose the off
 and paths out of them gain it. The merge of a partial write starts and ends at the same SRAM clock
 pin, so it is unaffected.
 
+After detailed routing and ahead of the timing ECO, release 1.2 recovers power where the routed
+database has setup slack (``flow/recover.tcl``, stage ``6_recover``). Cells go one threshold
+flavour up (SLVT to LVT, LVT to RVT) by a swap of master within one footprint, which changes no
+wire. At SS an RVT cell takes 15 to 30% less internal energy per edge than its LVT twin
+(``SDFHx1`` 0.220 against 0.259 on the clock pin in the SS Liberty's tables), and most of the
+registers have several hundred picoseconds of setup slack. The swaps go in batches by slack, each
+timed afresh, and a batch's cells on any path that falls under 20 ps of setup, under the input's
+hold less 2 ps, or near a slew limit are swapped back. The clock network, the cells on port nets
+and the spares are left alone. The ECO rounds then restore the margins of 16 ps of setup and 6 ps
+of hold.
+
 Release 1.2 also carries spare cells for metal-only fixes, placed after both trees
 (`Spare cells`_ under Cells and area).
 
