@@ -302,6 +302,18 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0 after the main route; 10 router markers left by the second ECO round's route
      - -
      - `route-9 <route-9.rst>`_
+   * - route-10
+     - release 1.1's RTL (417c09b), flow d9a6da1
+     - release 1.2 to a final database: detailed route (0 violations in seven passes, 41 min,
+       40.1 GB), Vt recovery, four timing-ECO rounds, the fourth changing no cell; sign-off and
+       the own checks were cut off by a machine stop, and the build folder was lost
+     - 16.3
+     - 0
+     - 7.1 (FF, flow)
+     - 0
+     - 0
+     - 9,988.6 without taps, spares included
+     - `route-10 <route-10.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,
 `bist-2 <bist-2.rst>`_), the own checks (`own-checks <own-checks.rst>`_) and the model checks of

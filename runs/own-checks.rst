@@ -27,6 +27,11 @@ lines of odb Python in a scratch build folder and not kept.
    * - ``check_cells.py``
      - missing file, truncated file
      - MISS ``no database``, exit 1; openroad aborts on the truncated file, exit 134
+   * - ``check_cells.py``
+     - release 1.2's tree database of run route-11 (66,420 logic cells, 836 spares) with the
+       logic-cell bound lowered to 60,000 (``CHECK_CELLS_LOGIC_MAX=60000``)
+     - MISS ``66420 logic cells, spares apart (at most 60000)``, exit 1; with the bound of 68,000
+       the same database passes
    * - ``check_floorplan.py``
      - macro ``u_bank0.u_sram_lo.u_macro`` in R0, SI of chain 5's first flop disconnected
      - 10 MISS lines, exit 1
@@ -82,6 +87,22 @@ The bad copies were checked with
                   Signal 6 received
 
 Swapping every fourth cell instead gave 26.3%, which passes, so the bound sits between the two.
+
+Release 1.2 added a bound on the logic cells, spares apart (68,000). It was seen to fail on run
+route-11's tree database (``build/flow/5_cts.odb``, commit d3b9e2c) with the bound lowered, and to
+pass with the bound as written:
+
+.. code-block:: text
+
+   CHECK_CELLS_LOGIC_MAX=60000 openroad -python -no_init -exit scripts/check_cells.py build/flow/5_cts.odb
+         66420 logic cells: LVT 20237, RVT 44829, SLVT 1354 (7188 taps and 0 fill or decap cells not counted)
+         836 spare cells in 76 groups: LVT 0, RVT 836, SLVT 0, other 0, 69 um2
+   MISS  66420 logic cells, spares apart (at most 60000)
+   FAIL  1 cell or outline target(s) missed                 (exit 1)
+
+   openroad -python -no_init -exit scripts/check_cells.py build/flow/5_cts.odb
+   ok    66420 logic cells, spares apart (at most 68000)
+   PASS  cell and outline targets met                       (exit 0)
 
 Floorplan and scan targets
 --------------------------

@@ -49,7 +49,11 @@ Release 1.2 is in progress: a new implementation of release 1.1's function from 
 for it (same ports, pins, outline, LEF, function and bench), with the SRAM clocks scheduled early to
 cut the hold-fixing cells and their power, and spare cells for metal-only fixes (doc/spec.rst, Hold
 and power recovery, and Spare cells). `rtl/`, `tb/`, `model/` and `tests/` hold release 1.1's
-source, and `design.json` runs its bench. It has been routed once (run route-9) and is not yet signed off.
+source, and `design.json` runs its bench. It is not yet signed off. Run route-10 (runs/route-10.rst)
+took it to a final database (setup +16.3 ps at SS and hold +7.1 ps at FF in the flow's timing,
+1,734 hold cells, 67,072 logic cells, 9,988.6 um2 without taps) but its sign-off was cut off by a
+machine stop and its build folder was lost. Run route-11, the one-piece `make signoff` at commit
+d3b9e2c from an empty build folder, is under way (see Status).
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
@@ -144,8 +148,9 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 85ae254, release 1.2's flow: 5 passed,
-  0 failed, 578 s).
+- CI passes in a clean clone with an empty HOME (commit d3b9e2c, release 1.2's flow: 5 passed,
+  0 failed, 1,737 s at `nice -n 10` beside a flow run on a machine that ran the flow's stages about
+  2.3 times slower than the one of run route-10).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -165,36 +170,40 @@ a report, a review or a failing test, written in its commit.
 
 Open (`signoff/pending` is empty: no sign-off item fails).
 
-- Release 1.2 (hold and power recovery) is routed once (run route-9) and not yet signed off. Its
-  goals are at most 2,624 hold cells (half of release 1.1's), at most 68,000 logic cells with
-  spares apart, at most 10,000 um2 of standard cells with the spares, at most 172.0 mW in the power
-  virus, setup at least +15 ps at SS and hold +5 ps at FF. Done so far: the count of release 1.1
-  (run hold-1: 5,248 hold cells, 933 of them on SRAM write data, 2,716 on scan inputs and 1,534
-  behind input ports; 173.289 mW split by group), the SRAM clocks one stage early, the HB4xp67
-  hold repair and the spare cells (run cts-4: 1,633 hold cells, 66,953 logic cells and 9,976 um2
-  after global route, `core_clk` 331.5 ps and 59.0 ps of skew at SS at the tree stage), the ECO
-  rounds' stop (row E4) and the goals in `signoff/vesoul_rf.toml`. Run route-9 routed it clean
-  (0 violations, about 1,600 `HB4xp67` with no pin-access fault) and ran five timing-ECO rounds
-  (1,932 hold cells after four rounds) before the session ended; hold converged there and setup
-  came back to +23.7 ps at the fourth round after +14.5, +2.2 and -6.7 ps, but slew did not settle
-  (18 pins over the limit after the fourth round's route), and the second round's route left 10
-  router markers that nothing in the rounds stops on. The power-virus power, estimated with placement
-  parasitics, is 172.77 mW after global route against release 1.0's 172.90 mW by the same method:
-  the hold cells save 0.36 mW and the goal of 172.0 mW needs more, so the clock-gate copies and
-  register leaf buffers are now LVT (commit 42b2a44, 1.1 mW less at the tree stage, not yet
-  routed). Open: a routed and finished database with that tree, the ECO rounds' convergence and
-  their router markers, the power and area of a routed database (area 24 um2 under the goal after
-  global route, before the ECO), the one-piece `make signoff`, and release 1.2's Liberty views and
-  spare list under `views/`.
+- Release 1.2 (hold and power recovery) is not yet signed off. Its goals are at most 2,624 hold
+  cells (half of release 1.1's), at most 68,000 logic cells with spares apart, at most 10,000 um2
+  of standard cells with the spares, at most 172.0 mW in the power virus, setup at least +15 ps at
+  SS and hold +5 ps at FF, and `core_clk` within 350 ps and 80 ps at SS and FF. Done: the count of
+  release 1.1 (run hold-1: 5,248 hold cells, 933 of them on SRAM write data, 2,716 on scan inputs
+  and 1,534 behind input ports; 173.289 mW split by group); the SRAM clocks one stage early, the
+  HB4xp67 hold repair and the spare cells, compared at the tree stage (run cts-4); the Vt recovery
+  stage ahead of the timing ECO; the ECO rounds' stop (row E4); the goals in
+  `signoff/vesoul_rf.toml`; the logic-cell and hold-cell bounds in `make signoff`, each seen to
+  fail once (runs/own-checks.rst, runs/hold-1.rst). Run route-10 reached a final database with the
+  flow of commit d9a6da1, in two tries of which the second reused the first's stages to detailed
+  route: 0 router violations, four ECO rounds of which the fourth changed no cell, setup +16.3 ps
+  at SS and hold +7.1 ps at FF in the flow's timing, 1,734 hold cells (535 port, 1,189 scan, 0 on
+  SRAM inputs), 67,072 logic cells, 9,988.6 um2 without taps with the spares. A machine stop then
+  ended its sign-off and own checks and its build folder was lost, so none of these figures is
+  signed off, and the power of a release 1.2 final database has not been measured.
+  Run route-11 is the one-piece `make signoff THREADS=12 ECO=repair SIGNOFF_ARGS="-j 12 --record"`
+  at commit d3b9e2c in a clean clone with an empty build folder; its global route repeated run
+  route-10's figures exactly (no overflow, setup +22.0 ps and hold +5.0 ps after repair).
+  Open: SIGNOFF PASS of a release 1.2 database from one `make signoff`, `signoff run --release`
+  with nothing open, release 1.2's Liberty views and spare list under `views/` with their
+  `[[rebuilt]]` entries, the power-virus power against 172.0 mW, the layout picture and clock
+  report of the final database, and the final figures in doc/integration.rst and the design
+  review rows H1 to H4.
 
 These are the weaknesses we know of:
 
-- The ECO's rounds do not stop when a round changes nothing (design review row E4). In run route-8
+- In releases 1.0 and 1.1 the ECO's rounds do not stop when a round changes nothing (design review
+  row E4); release 1.2's flow stops them (run route-10: the fourth round changed no cell and was
+  the last). In run route-8
   the fourth round found nothing over a limit, but one pin was closer than the ECO's 5% margin, the
   margin repair changed no cell, and two further idle rounds ran (9 minutes); the log's last line
   then wrongly says the last result went unchecked. That pin, the scan-enable input of a clone of
-  write slot 3's clock gate, stays at 315.8 ps of slew at FF against 320. The fix is a flow change
-  and needs a new one-piece run.
+  write slot 3's clock gate, stays at 315.8 ps of slew at FF against 320 in release 1.0.
 - Nets that the ECO itself creates are timed without wire until the next round, since the repair
   reads the extracted SPEF (row E3). Run route-8 needed four rounds; a round limit of 6 leaves two
   in hand.
@@ -223,7 +232,18 @@ These are the weaknesses we know of:
   eight survivors are all in release 1.0 logic (BIST, APB handshake, write-queue hold decode). The
   default draw, which sign-off uses, caught 29 of 30.
 - The timing ECO's rounds ran five idle rounds in runs eco1-1 and eco1-2 (about 14 minutes), the
-  fault of row E4 in `flow/eco_rounds.sh`; release 1.2's flow is to stop them.
+  fault of row E4 in release 1.1's `flow/eco_rounds.sh`.
+- Release 1.2's margins in run route-10 are thin where sign-off has not yet judged them: the
+  standard-cell area is 11 um2 inside its goal of 10,000 um2 and one pin's slew is 0.3% inside
+  the limit, both in the flow's own figures.
+- `scripts/power_groups.tcl` fails its own consistency check on a Vt-recovered database (run
+  route-9's routed database after recovery: the groups add to 75.3502 mW, `report_power` gives
+  75.3484 mW for the same cells, a difference of 1.8 uW against its 1 uW tolerance). The cause is
+  not found, so the split by group of a recovered database is not yet trusted.
+- Router markers that an ECO route leaves are counted and printed (`reports/6_eco_left.txt`) but
+  do not stop the flow, since those markers also judge the held nets' copies, which sign-off does
+  not read; sign-off's routing and DRC checks of the final database decide (run route-9's second
+  round left 10; in run route-10 the last round's route left none).
 - The SRAM model treats an unknown enable as off, so the four-state checks would not show an
   unknown macro enable.
 - `make model` (and `make model-trace`) has one listed miss, the same with and without the age rule: the variant in which `wb_ready` gives credit for a write that
@@ -277,8 +297,9 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 10 minutes in a clean clone with an empty HOME on this machine at commit 85ae254 (5 passed,
-0 failed), mostly global placement; the commits after it change only documents.
+took 29 minutes in a clean clone with an empty HOME at commit d3b9e2c (5 passed, 0 failed), mostly
+global placement, at `nice -n 10` beside a flow run; at commit 85ae254, on a faster machine and
+alone, it took 10 minutes. The commits after d3b9e2c change only documents and run records.
 
 | Command | What it does |
 |---|---|
