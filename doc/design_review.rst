@@ -469,8 +469,11 @@ come from the review of the hold and power recovery of release 1.2.
        The SRAM driver per level-three node puts the SRAM pins 23.3 ps ahead of their launchers at
        FF and leaves no hold cell on an SRAM input. Scan and port cells, which the schedule does not
        touch, are cut by the HB4xp67 delay cell and a 5 ps margin: 1,633 hold cells after global
-       route against 5,248 in release 1.1 (run hold-1), and 1,931 after three timing-ECO rounds of
-       run route-9, which did not reach a final database.
+       route against 5,248 in release 1.1 (run hold-1), 1,931 after three timing-ECO rounds of
+       run route-9, which did not reach a final database, and 1,734 in run route-10's final
+       database (535 port, 1,189 scan, 10 other, none on an SRAM input; ``scripts/hold_cells.py``),
+       whose sign-off was cut off by a machine stop. Planned: the count and sign-off's FF hold on
+       the signed-off database.
    * - H2
      - The skew window leaves about 40 ps for the offset at SS. In run route-8 the latest sink
        arrives at 308.8 ps at SS, so no sink may arrive before 228.8 ps, and the earliest SRAM pin
@@ -483,7 +486,10 @@ come from the review of the hold and power recovery of release 1.2.
        arrival.
      - Run cts-4: ``make clock-report`` on the tree stage, 331.5 ps and 59.0 ps at SS, 238.1 ps and
        39.1 ps at FF, with the port registers within -30.9 to +7.4 ps of the registers' mean at SS.
-       Planned: the same on the final database, and sign-off's port skew.
+       Run route-10's tree stage, with the LVT clock-gate copies and leaf buffers: 339.4 ps and
+       66.9 ps at SS, 240.4 ps and 41.4 ps at FF, the SRAM clock pins at 272.5 to 275.7 ps at SS
+       and 199.0 to 201.9 ps at FF. Planned: the same on the final database, and sign-off's port
+       skew.
    * - H3
      - A spare flop fails the project's scan check and can stop the tree builder.
        ``scripts/check_floorplan.py`` fails on any flop outside a chain, and a dont_touch flop
