@@ -21,6 +21,9 @@ set activity [setting POWER_ACTIVITY]
 set from_ns [setting POWER_FROM_NS]
 set to_ns [setting POWER_TO_NS]
 set macro_mw [setting POWER_MACRO_MW]
+# A bad input for the consistency check below: the named group's cells are left out of the groups'
+# sum (POWER_GROUPS_DROP=macros, for instance), which the check must catch.
+set drop [expr {[info exists ::env(POWER_GROUPS_DROP)] ? $::env(POWER_GROUPS_DROP) : ""}]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 foreach file [list $database $spef $activity] {
     if {![file isfile $file]} {
@@ -243,6 +246,10 @@ set design [sta::design_power $scene]
 set design_total [lindex $design 3]
 set sum 0.0
 foreach group $groups {
+    if {$group eq $drop} {
+        puts "power groups: $group left out of the sum (POWER_GROUPS_DROP)"
+        continue
+    }
     set sum [expr {$sum + [dict get $power $group total]}]
 }
 set macros [dict get $count macros]
@@ -260,8 +267,14 @@ puts [format "%-30s %7s %10.3f %10.3f %10.3f %10.3f" "total (report_power)" "" \
 puts [format "%-30s %7d %43.3f" "SRAM estimate, $macro_mw mW each" $macros [expr {$estimate * 1e3}]]
 puts [format "%-30s %7s %43.3f" "power as signed off" "" [expr {($design_total + $estimate) * 1e3}]]
 puts "window $from_ns to $to_ns ns, $physical cells without Liberty (fill and taps)"
-if {abs($sum - $design_total) > 1e-6} {
-    fail [format "the groups add to %.4f mW, report_power gives %.4f mW" [expr {$sum * 1e3}] [expr {$design_total * 1e3}]]
+# The timer adds its design total in single precision over every cell (OpenSTA's PowerResult keeps
+# float sums), so it differs from the groups' sum, which Tcl adds in double precision, by rounding:
+# 1.8 uW of 74.3 mW (2.4e-5) on run route-11's final database, where each of its three parts is a
+# float sum over 67,908 cells. The check allows 1e-4 of the total, well below any group's power.
+set tolerance [expr {1e-4 * abs($design_total)}]
+if {abs($sum - $design_total) > $tolerance} {
+    fail [format "the groups add to %.4f mW, report_power gives %.4f mW (tolerance %.4f mW)" [expr {$sum * 1e3}] \
+        [expr {$design_total * 1e3}] [expr {$tolerance * 1e3}]]
 }
 report_power
 puts [format "power: %.3f mW" [expr {($design_total + $estimate) * 1e3}]]
