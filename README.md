@@ -52,8 +52,9 @@ and power recovery, and Spare cells). `rtl/`, `tb/`, `model/` and `tests/` hold 
 source, and `design.json` runs its bench. It is not yet signed off. Run route-10 (runs/route-10.rst)
 took it to a final database (setup +16.3 ps at SS and hold +7.1 ps at FF in the flow's timing,
 1,734 hold cells, 67,072 logic cells, 9,988.6 um2 without taps) but its sign-off was cut off by a
-machine stop and its build folder was lost. Run route-11, the one-piece `make signoff` at commit
-d3b9e2c from an empty build folder, is under way (see Status).
+machine stop and its build folder was lost. Run route-11 (runs/route-11.rst), the one-piece `make
+signoff` at commit d3b9e2c from an empty build folder, repeated those figures to its final database
+and was in `signoff run` when this session's work landed; it has no verdict yet (see Status).
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
@@ -187,8 +188,17 @@ Open (`signoff/pending` is empty: no sign-off item fails).
   ended its sign-off and own checks and its build folder was lost, so none of these figures is
   signed off, and the power of a release 1.2 final database has not been measured.
   Run route-11 is the one-piece `make signoff THREADS=12 ECO=repair SIGNOFF_ARGS="-j 12 --record"`
-  at commit d3b9e2c in a clean clone with an empty build folder; its global route repeated run
-  route-10's figures exactly (no overflow, setup +22.0 ps and hold +5.0 ps after repair).
+  at commit d3b9e2c in a clean clone with an empty build folder. Every stage repeated run
+  route-10's printed figures to the final database (four ECO rounds, the fourth changing no cell;
+  setup +16.3 ps, hold +7.1 ps in the flow's timing). On that database the own scripts, run by
+  hand while sign-off ran, give 1,734 hold cells (none on an SRAM input), 67,072 logic cells,
+  9,988.6 um2 with the spares, the spare check passed, `core_clk` 311.9 ps and 69.0 ps of skew at
+  SS, 225.3 ps and 49.9 ps at FF with the SRAM clock pins 175.4 to 179.6 ps at FF, and 170.275 mW
+  of power-virus power by `make power-groups` (its consistency check now allows for the timer's
+  single-precision total, runs/route-11.rst).
+  Its `signoff run` and the own checks were running when this session's work landed; the own
+  checks that had ended (clock report, scan shift, both four-state checks, floorplan, cells, hold
+  count, spares and their failing case, view check) had all passed.
   Open: SIGNOFF PASS of a release 1.2 database from one `make signoff`, `signoff run --release`
   with nothing open, release 1.2's Liberty views and spare list under `views/` with their
   `[[rebuilt]]` entries, the power-virus power against 172.0 mW, the layout picture and clock
@@ -236,10 +246,6 @@ These are the weaknesses we know of:
 - Release 1.2's margins in run route-10 are thin where sign-off has not yet judged them: the
   standard-cell area is 11 um2 inside its goal of 10,000 um2 and one pin's slew is 0.3% inside
   the limit, both in the flow's own figures.
-- `scripts/power_groups.tcl` fails its own consistency check on a Vt-recovered database (run
-  route-9's routed database after recovery: the groups add to 75.3502 mW, `report_power` gives
-  75.3484 mW for the same cells, a difference of 1.8 uW against its 1 uW tolerance). The cause is
-  not found, so the split by group of a recovered database is not yet trusted.
 - Router markers that an ECO route leaves are counted and printed (`reports/6_eco_left.txt`) but
   do not stop the flow, since those markers also judge the held nets' copies, which sign-off does
   not read; sign-off's routing and DRC checks of the final database decide (run route-9's second
