@@ -314,6 +314,18 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0
      - 9,988.6 without taps, spares included
      - `route-10 <route-10.rst>`_
+   * - route-11
+     - release 1.1's RTL (417c09b), flow d9a6da1, commit d3b9e2c
+     - release 1.2's one-piece ``make signoff`` from an empty build folder: every stage's figures
+       equal to route-10's, final database, views, own checks; ``signoff run`` under way at the
+       end of the session that landed this row
+     - 16.3
+     - 0
+     - 7.1 (FF, flow)
+     - 0
+     - 0
+     - 9,988.6 without taps, spares included
+     - `route-11 <route-11.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,
 `bist-2 <bist-2.rst>`_), the own checks (`own-checks <own-checks.rst>`_) and the model checks of
