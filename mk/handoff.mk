@@ -147,8 +147,9 @@ $(HANDOFF)/vesoul_rf_%.lib: $(HANDOFF)/stamps/lib_% $(HANDOFF)/vesoul_rf_%.spef 
 	$(PYTHON) scripts/handoff_liberty.py $(HANDOFF)/work/vesoul_rf_$*.lib --corner $* \
 		--kit-liberty $(call handoff_kit_liberty,$*) --out $@ || { rm -f $@; exit 1; }
 
-# Committed copies of the abstract and the timing models. Each carries its generated-file header
-# from the build, and sign-off's rebuilt check compares them with a fresh make handoff.
-handoff-commit: $(HANDOFF)/vesoul_rf.lef $(HANDOFF_LIBS)
+# Committed copies of the abstract, the timing models and the list of spare groups. Each carries
+# its generated-file header from the build, and sign-off's rebuilt check compares them with a fresh
+# make handoff.
+handoff-commit: $(HANDOFF)/vesoul_rf.lef $(HANDOFF_LIBS) $(HANDOFF)/vesoul_rf_spares.csv
 	@mkdir -p views
 	cp $^ views/

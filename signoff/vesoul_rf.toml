@@ -82,11 +82,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
-# The LEF is release 1.1's, since release 1.2 is a drop-in. Release 1.2's Liberty views are
-# committed with their entries once it is signed off.
+# The LEF is release 1.1's, since release 1.2 is a drop-in. The Liberty views at SS, TT and FF
+# and the list of spare groups are release 1.2's, built by make handoff from run route-11's final
+# database and copied by make handoff-commit.
 [[rebuilt]]
 committed = "views/vesoul_rf.lef"
 built = "build/handoff/vesoul_rf.lef"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_ss.lib"
+built = "build/handoff/vesoul_rf_ss.lib"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_tt.lib"
+built = "build/handoff/vesoul_rf_tt.lib"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_ff.lib"
+built = "build/handoff/vesoul_rf_ff.lib"
+
+[[rebuilt]]
+committed = "views/vesoul_rf_spares.csv"
+built = "build/handoff/vesoul_rf_spares.csv"
 
 # write age limit: a lone write under a stream of reads of its bank commits within
 # WRITE_AGE_LIMIT + 3 edges of acceptance
