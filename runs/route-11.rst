@@ -145,10 +145,27 @@ Sign-off
 --------
 
 ``make signoff``'s own checks and ``signoff run`` started side by side at 23:56, after the build
-step (synthesis to the hand-off views, 15,846 s). When this record was written, the own checks that
-had ended had passed (``build/signoff/steps/*.status`` all 0): clock report, scan shift through
-the 17 chains, both four-state checks, the floorplan and cell checks, the hold count with its bound
-of 2,624, the spare check and its failing case, and the view check at SS, TT and FF. ``signoff
-run`` had passed ``rebuilt`` (the LEF equal to ``views/vesoul_rf.lef``), ``lock``, ``size``,
-``structure``, ``design``, ``bench``, ``coverage``, ``equiv``, ``mutants``, ``crossings``, ``rtl``,
-``gatesim``, ``grid`` and ``drc``; ``antenna`` and ``frozen`` are not applicable.
+step (synthesis to the hand-off views, 15,846 s). At 01:05, when this record was written and the
+session's work landed, the run was still going, and the end of the session stopped it:
+
+- Own checks, ``build/signoff/steps/*.status``: passed, exit 0: clock report, scan shift through the
+  17 chains, both four-state checks, the floorplan and cell checks, the hold count with its bound
+  of 2,624, the spare check and its failing case, and the view check at SS, TT and FF. Failed:
+  ``make bist-netlist`` (1,892 s). Its three cases behaved at SS and at FF (APB start and test-port
+  start PASS with BIST_STATUS 0x2, the stuck bit in bank 2 FAIL with BIST_STATUS 0x2006 and
+  ``test_bist_fail`` 1), but Icarus reported 1,530 SDF errors, every one on a spare cell, such as
+  ``Unable to match ModPath B -> Y in bist_netlist_tb.dut.spare_0_0_nand2_0``: a spare's inputs
+  all sit on the group's tie net, and the paths from its second and later inputs are not
+  annotated. The step fails on any SDF error, so it stays failed until its SDF writer treats
+  these paths; a listed miss of this run.
+- ``signoff run``: 22 checks passed (rebuilt, lock, size, structure, design, bench, coverage, equiv,
+  mutants, crossings, rtl, gatesim, grid, drc, power, placement, lvs, macros, parasitics,
+  electrical 19 of 19, slack 54 of 54, corners); antenna and frozen not applicable; ``ir``,
+  ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``levels``,
+  ``faults`` and ``record`` had not reported. There is no verdict, and the goals (hold cells,
+  ``power_mw``, ``cell_area_um2``, write wait) were not yet judged.
+- The build folder was copied aside after the stop of this session's work so that a later session
+  can judge the same database; if it is lost, the run is made again from an empty build folder.
+- Release 1.2's Liberty files at SS, TT and FF and the spare list from this build are committed
+  under ``views/``; ``signoff run signoff/vesoul_rf.toml --only rebuilt`` on this build, with the
+  new ``[[rebuilt]]`` entries, passed 5 of 5 (the LEF equal to release 1.1's).

@@ -149,9 +149,9 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit d3b9e2c, release 1.2's flow: 5 passed,
-  0 failed, 1,737 s at `nice -n 10` beside a flow run on a machine that ran the flow's stages about
-  2.3 times slower than the one of run route-10).
+- CI passes in a clean clone with an empty HOME (commit 30f5218, release 1.2's flow: 5 passed,
+  0 failed, 1,832 s at `nice -n 10` beside a sign-off run, on a machine that ran the flow's stages
+  about 2.3 times slower than the one of run route-10).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -196,14 +196,19 @@ Open (`signoff/pending` is empty: no sign-off item fails).
   SS, 225.3 ps and 49.9 ps at FF with the SRAM clock pins 175.4 to 179.6 ps at FF, and 170.275 mW
   of power-virus power by `make power-groups` (its consistency check now allows for the timer's
   single-precision total, runs/route-11.rst).
-  Its `signoff run` and the own checks were running when this session's work landed; the own
-  checks that had ended (clock report, scan shift, both four-state checks, floorplan, cells, hold
-  count, spares and their failing case, view check) had all passed.
-  Open: SIGNOFF PASS of a release 1.2 database from one `make signoff`, `signoff run --release`
-  with nothing open, release 1.2's Liberty views and spare list under `views/` with their
-  `[[rebuilt]]` entries, the power-virus power against 172.0 mW, the layout picture and clock
-  report of the final database, and the final figures in doc/integration.rst and the design
-  review rows H1 to H4.
+  When this work landed its `signoff run` had passed 22 checks (slack 54 of 54, electrical 19 of
+  19, drc, lvs, power, rebuilt, gatesim, equiv among them) and was still in `ir`, `routing`,
+  `clocks`, `goals` and the rest, with no verdict and no `power_mw` figure yet. The own checks passed but one: `make bist-netlist` failed, although
+  its three BIST cases behaved at SS and at FF, because Icarus could not annotate 1,530 SDF paths,
+  all on spare cells (for example `B -> Y` of `spare_0_0_nand2_0`, whose inputs share the tie net);
+  the step fails on any SDF error, so it stays a listed miss until its SDF writer handles them.
+  Release 1.2's Liberty views and spare list, built from this run's database, are committed under
+  `views/` with their `[[rebuilt]]` entries (`signoff run --only rebuilt`: 5 of 5 equal).
+  Open: the verdict of route-11's `signoff run` (the run was cut off by the end of the session;
+  its build folder was copied aside to be judged again), `make bist-netlist` on spare cells,
+  `signoff run --release` with nothing open, sign-off's power-virus figure against 172.0 mW (the
+  own script gives 170.275 mW), and the final figures in doc/integration.rst and the design review
+  rows H1 to H4.
 
 These are the weaknesses we know of:
 
@@ -303,9 +308,10 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 `signoff`, the flow to global placement (which fails on an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset check. `.ci/run` calls it. It
-took 29 minutes in a clean clone with an empty HOME at commit d3b9e2c (5 passed, 0 failed), mostly
-global placement, at `nice -n 10` beside a flow run; at commit 85ae254, on a faster machine and
-alone, it took 10 minutes. The commits after d3b9e2c change only documents and run records.
+took 31 minutes in a clean clone with an empty HOME at commit 30f5218 (5 passed, 0 failed), mostly
+global placement, at `nice -n 10` beside a sign-off run; at commit 85ae254, on a faster machine and
+alone, it took 10 minutes. The commits after 30f5218 change documents, run records, `views/`, the
+`[[rebuilt]]` entries and `make handoff-commit`, none of which CI runs but the configuration parse.
 
 | Command | What it does |
 |---|---|
@@ -314,7 +320,7 @@ alone, it took 10 minutes. The commits after d3b9e2c change only documents and r
 | `make synth floorplan pdn place` | the flow stages to placement, each writing its database under `build/flow/` |
 | `make cts grt route eco final` | clock tree, global route with repair, detailed route and fill, timing ECO, final database and parasitics |
 | `make gds views final-picture` | GDS, Liberty and LEF views, and the layout picture of the final database |
-| `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF and Liberty files into `views/` (release 1.2's Liberty files join it when it is signed off) |
+| `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF, the Liberty files and the spare list into `views/` |
 | `make view-check` | each hand-off Liberty against flat timing of the final database at its corner, and the pins of LEF, Liberty and netlist (`make view-check-negative` shows it failing on planted faults) |
 | `make bist-netlist` | memory BIST from APB, from the test port and with a stuck SRAM bit, on the routed netlist with SDF delays at SS and FF (12 minutes in run route-8) |
 | `make signoff` | release 1.2 from a clean checkout: the flow to GDS and the hand-off views, then beside each other `signoff run` and the own checks, and a summary (outside CI; `SIGNOFF_ARGS` passes options such as `-j 12`, `OWN_THREADS` (default 4) the own checks' threads) |
@@ -363,6 +369,6 @@ redone when the content of its inputs changes.
 | `constraints/` | SDC per mode and the flow's SDC |
 | `flow/`, `mk/` | synthesis settings and the openroad stages |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `views/` | the LEF, the same for releases 1.0, 1.1 and 1.2 |
+| `views/` | the LEF, the same for releases 1.0, 1.1 and 1.2; release 1.2's Liberty at SS, TT and FF and its list of spare groups (run route-11) |
 | `runs/` | the table of runs, run records and pictures |
 | `scripts/`, `tests/` | the project's own checks |
