@@ -145,7 +145,7 @@ Sign-off
 --------
 
 ``make signoff``'s own checks and ``signoff run`` started side by side at 23:56, after the build
-step (synthesis to the hand-off views, 15,846 s). At 01:05, when this record was written and the
+step (synthesis to the hand-off views, 15,846 s). At about 01:00, when this record was written and the
 session's work landed, the run was still going, and the end of the session stopped it:
 
 - Own checks, ``build/signoff/steps/*.status``: passed, exit 0: clock report, scan shift through the
