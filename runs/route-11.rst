@@ -158,10 +158,10 @@ session's work landed, the run was still going, and the end of the session stopp
   all sit on the group's tie net, and the paths from its second and later inputs are not
   annotated. The step fails on any SDF error, so it stays failed until its SDF writer treats
   these paths; a listed miss of this run.
-- ``signoff run``: 22 checks passed (rebuilt, lock, size, structure, design, bench, coverage, equiv,
-  mutants, crossings, rtl, gatesim, grid, drc, power, placement, lvs, macros, parasitics,
-  electrical 19 of 19, slack 54 of 54, corners); antenna and frozen not applicable; ``ir``,
-  ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``levels``,
+- ``signoff run``, read at 01:22: 27 checks passed (rebuilt, lock, size, structure, design, bench,
+  coverage, equiv, mutants, crossings, rtl, gatesim, grid, drc, power, placement, lvs, macros,
+  parasitics, electrical 19 of 19, slack 54 of 54, corners, ir, exceptions, clocks 24 of 24,
+  constrained, sdc); antenna and frozen not applicable; ``routing``, ``goals``, ``levels``,
   ``faults`` and ``record`` had not reported. There is no verdict, and the goals (hold cells,
   ``power_mw``, ``cell_area_um2``, write wait) were not yet judged.
 - The build folder was copied aside after the stop of this session's work so that a later session

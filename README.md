@@ -196,9 +196,9 @@ Open (`signoff/pending` is empty: no sign-off item fails).
   SS, 225.3 ps and 49.9 ps at FF with the SRAM clock pins 175.4 to 179.6 ps at FF, and 170.275 mW
   of power-virus power by `make power-groups` (its consistency check now allows for the timer's
   single-precision total, runs/route-11.rst).
-  When this work landed its `signoff run` had passed 22 checks (slack 54 of 54, electrical 19 of
-  19, drc, lvs, power, rebuilt, gatesim, equiv among them) and was still in `ir`, `routing`,
-  `clocks`, `goals` and the rest, with no verdict and no `power_mw` figure yet. The own checks passed but one: `make bist-netlist` failed, although
+  When this work landed its `signoff run` had passed 27 checks (slack 54 of 54, electrical 19 of
+  19, clocks 24 of 24, ir, drc, lvs, power, rebuilt, gatesim, equiv among them) and was still in
+  `routing`, `goals`, `levels`, `faults` and `record`, with no verdict and no `power_mw` figure. The own checks passed but one: `make bist-netlist` failed, although
   its three BIST cases behaved at SS and at FF, because Icarus could not annotate 1,530 SDF paths,
   all on spare cells (for example `B -> Y` of `spare_0_0_nand2_0`, whose inputs share the tie net);
   the step fails on any SDF error, so it stays a listed miss until its SDF writer handles them.
