@@ -187,6 +187,14 @@ global_route -start_incremental
 # flow's set are kept out of this repair too; in release 1.1 this stage alone had no such list.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 400 -verbose
+# Area and power recovery: cells on paths with setup slack to spare are sized down or given a
+# slower threshold flavour, with the repair's margin kept. The mended RTL of run route-12 placed
+# with 60 um2 more standard cells than runs route-10 and route-11 at this stage (10,047.7 um2
+# without taps, against their final 9,988.6 and release 1.2's goal of 10,000), and the ECO rounds
+# only add area. On that stage's database, with placement parasitics, this recovery resized 4,968
+# cells and took 200 um2 off with the worst setup slack unchanged (-0.43 ps). Hold is repaired
+# after it.
+repair_timing -recover_power 100 -setup_margin 25 -verbose
 set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
 unset_dont_use $hold_cell
 repair_timing -hold -hold_margin 5 -verbose
