@@ -39,15 +39,25 @@ Second start: what it gave
    detailed route      6,772 s, 40.5 GB; violations 22,513, 2,783, 1,707, 42, 7, 1, 0
    Vt recovery input   setup -33.7 ps (10 failing), hold -1.3 ps (2 failing), 5,332 pins over the
                        slew limit (worst 94.8% over), on the stage's own extraction
-   Vt recovery         16,328 swaps; setup -33.8 ps (11 failing), 5,064 slew pins
+   Vt recovery         16,328 swaps, 929 s; setup -33.8 ps (11 failing), 5,064 slew pins
+   ECO round 1         routed input: setup -34.2 ps (11 failing), hold +1.2 ps, 5,064 slew pins
+                       repair: 295 slew nets (480 buffers, 114 resizes), 25 Vt swaps for setup,
+                       12 hold buffers; 631 cells changed, 949 nets to route
+                       route: 949 nets and 9,612 nets beside the changed cells, 60,220 held;
+                       5,028 s, 37.9 GB; 0 violations left
+   ECO round 2         routed input: setup -5.5 ps (2 failing), hold +1.4 ps, 18 slew pins
+                       9,920.0 um2 of standard cells without taps, 68,831 cells, 1,778 hold cells
+                       repair: 39 buffers on 26 slew nets, 16 Vt swaps and resizes for setup
+                       (estimate +16.3 ps), 9 hold buffers (estimate +6.1 ps); 121 nets to route
+                       route: stopped by the end of the session after 2,710 s, in its last passes
 
-Run route-10's routed database had 8 pins over the slew limit and +1.7 ps of setup at the same
-point. The recovery at global route sized drivers down against the router's estimate, and the
-routed wires then broke the slew limit on thousands of pins and cost setup; the timing ECO,
-which repairs slew pin by pin with a route of every net it touches, is not meant for that many.
-The start was stopped in the Vt recovery stage, at the session's landing time, and the recovery
-was taken out of the flow again (commit 69cdce2). Run route-12 has no final database and no
-sign-off.
+The last session's record said that this start was stopped in the Vt recovery stage. It was not:
+``make`` went on into the timing ECO, and the end of that session stopped it in round 2's route.
+Seen on the build folder in the next session, round 1 had repaired the slew that the recovery at
+global route had caused (5,064 pins to 18) and had left setup at -5.5 ps, with the standard cells
+under the area goal. The recovery at global route was therefore put back into the flow (commit
+53c58de, which takes back 69cdce2; the flow files are again those of 01911d0), and this start was
+carried on from ECO round 2.
 
 What it showed
 --------------
