@@ -2,7 +2,7 @@
 set build $::env(FLOW_BUILD)
 set results $build/results
 set_thread_count $::env(THREADS)
-read_db $build/6_eco.odb
+read_db $build/6_skew.odb
 source [file join [file dirname [info script]] corners.tcl]
 file mkdir $results $build/reports
 

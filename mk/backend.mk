@@ -21,12 +21,13 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 VIEW_SDC ?= constraints/func.sdc
 BACKEND_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: cts grt route eco recover final gds views final-picture clock-report FORCE
+.PHONY: cts grt route eco skew recover final gds views final-picture clock-report FORCE
 
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_1_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
+skew: $(FLOW_BUILD)/6_skew.odb
 recover: $(FLOW_BUILD)/6_recover.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
@@ -92,8 +93,28 @@ $(FLOW_BUILD)/stamps/6_eco: $(FLOW_BUILD)/6_recover.odb FORCE
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/stamps/6_eco
 	$(BACKEND_ENV) ECO_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) bash flow/eco_rounds.sh
 
+# Clock skew repair on the ECO's result (flow/skew.tcl): the drivers of the latest core_clk sinks
+# one threshold flavour faster, no wire changed; then the skew at both corners on the same
+# parasitics (scripts/clock_report.tcl, the specification's limits) and the timing at both corners
+# (flow/skew_check.tcl).
+$(FLOW_BUILD)/stamps/6_skew: $(FLOW_BUILD)/6_eco.odb FORCE
+	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/skew.tcl flow/skew_check.tcl flow/eco_extract.tcl flow/clock_arrival.tcl scripts/clock_report.tcl flow/corners.tcl,)
+
+$(FLOW_BUILD)/6_skew.odb: $(FLOW_BUILD)/stamps/6_skew
+	rm -f $@
+	$(call backend_stage,flow/eco_extract.tcl,6_skew_extract,ECO_INPUT=6_eco.odb EXTRACT_SPEF=6_skew_before.spef)
+	$(call backend_stage,flow/skew.tcl,6_skew)
+	$(call backend_stage,flow/skew_check.tcl,6_skew_check)
+	for corner in ss ff; do \
+	  CLOCK_DB=$(FLOW_BUILD)/6_skew.odb CLOCK_SPEF=$(FLOW_BUILD)/reports/6_skew_before.spef CLOCK_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/logs/6_skew_clock_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/logs/6_skew_clock_$$corner.log; rm -f $@; exit 1; }; \
+	  grep -E '^(core_clk|PASS)' $(FLOW_BUILD)/logs/6_skew_clock_$$corner.log; \
+	done
+
 # final database, netlist and parasitics
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_eco.odb FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_skew.odb FORCE
 	$(call backend_stamp,$< $(BACKEND_SDC_FILES) flow/final.tcl flow/corners.tcl,)
 
 $(FLOW_RESULTS)/final.odb: $(FLOW_BUILD)/stamps/final
