@@ -13,7 +13,8 @@ routed runs and their records (run route-4). Rows P1 to P3 come from reading the
 output and the flow after run route-4 (run ir-3). Rows V1 to V3 come from reading the Makefile, the
 views script and the constraints against the hand-off that the specification names. Coverage that
 has not yet run is marked planned. Rows E1 and E2 come from the closure's first one-piece run
-(run route-6), row E3 from the ECO rounds of run route-7 and row E4 from those of run route-8.
+(run route-6), row E3 from the ECO rounds of run route-7, row E4 from those of run route-8 and row E5 from
+run route-12's own checks.
 Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1). Rows H1 to H4
 come from the review of the hold and power recovery of release 1.2. Row B1 comes from a simulation
 of the BIST handshake with core resets swept over the end of an APB run.
@@ -409,6 +410,19 @@ of the BIST handshake with core resets swept over the end of an APB run.
        for the next one-piece run. Until then the one pin that the repair cannot improve stays
        1.3% inside its slew limit.
      - Run route-8's ECO log (rounds 4 to 6); runs eco1-1 and eco1-2 (ECO 1's rounds 3 to 6).
+   * - E5
+     - The ECO's route also routes every net with wires near a changed cell, clock nets included,
+       with the router's result in place of the tree's route. In run route-12 the rounds rerouted
+       709 nets of the clock network, and the branch of ``clktree_h_3`` into the high collector came
+       out 8 ps later at SS, so ``core_clk``'s skew over every sink rose from under 77 ps on the
+       routed database to 83.0 ps on the final one, over the 80 ps limit.
+     - high
+     - Open: stage ``6_skew`` (``flow/skew.tcl``, ``flow/skew_check.tcl``) after the ECO swaps the
+       drivers of the latest sinks one threshold flavour faster in their footprint and checks skew
+       and timing at both corners. The cause, the reroute of clock nets, stays.
+     - ``make clock-report`` in run route-12's ``make signoff`` (failed, 83.0 ps). The stage by hand
+       on route-12's ECO result: 27 clock gates swapped, 75.8 ps at SS and 55.8 ps at FF, setup
+       and hold unchanged in the flow's timing; not yet through make and ``signoff run``.
    * - W1
      - Copying the changed registers' fan-in cones from the patched RTL's synthesis would bring a
        second grant. Each age count restarts when its head commits, and a bank's commit is the

@@ -924,6 +924,13 @@ hold less 2 ps, or near a slew limit are swapped back. The clock network, the ce
 and the spares are left alone. The ECO rounds then restore the margins of 16 ps of setup and 6 ps
 of hold.
 
+The ECO's route also routes the nets that lie near a changed cell, clock nets among them, and can
+lengthen a branch of the tree. After the ECO, stage ``6_skew`` (``flow/skew.tcl``) therefore
+brings ``core_clk``'s skew back to 76 ps, 4 ps inside the 80 ps limit: the clock gates or buffers
+that drive the latest sinks go one threshold flavour down (RVT to LVT, LVT to SLVT) in the same
+footprint, so that no wire changes. The stage fails over 80 ps, and its result is checked at both
+corners for skew and for the ECO's timing margins.
+
 Release 1.2 also carries spare cells for metal-only fixes, placed after both trees
 (`Spare cells`_ under Cells and area).
 

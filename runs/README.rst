@@ -328,16 +328,17 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - `route-11 <route-11.rst>`_
 
    * - route-12
-     - the mended BIST crossing (672b28f), then commit 01911d0
-     - the mend with release 1.2's flow: first start stopped at global route (10,047.7 um2 of
-       standard cells, over the area goal); second start with an area recovery at global route
-       reached the Vt recovery with 5,332 slew pins and -33.7 ps, stopped; no final database
-     - -33.7 (routed, recovery stage)
-     - 
-     - -1.3
-     - 
+     - the mended BIST crossing (672b28f; flow of 01911d0 and 16a6006, equal for every stage)
+     - the mend with release 1.2's flow and the area recovery at global route; ECO rounds 2 to 5
+       carried on by hand in the next session; SIGNOFF PASS (29 passed, goals 13 of 13); own
+       checks: ``core_clk`` skew 83.0 ps at SS over the 80 ps limit, 68,057 logic cells over the
+       own bound of 68,000; ``make signoff`` not met
+     - 17.1
      - 0
-     - 9,850.0 at global route
+     - 6.1 (FF)
+     - 0
+     - 0
+     - 9,927.0 without taps, spares included
      - `route-12 <route-12.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,

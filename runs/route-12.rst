@@ -59,6 +59,114 @@ under the area goal. The recovery at global route was therefore put back into th
 53c58de, which takes back 69cdce2; the flow files are again those of 01911d0), and this start was
 carried on from ECO round 2.
 
+Carried on from ECO round 2
+---------------------------
+
+The build folder of the second start (/var/cache/vesoul_rf/one17-build) was intact: every stage
+stamp's hashes matched the files of the clone, and round 1's result was in ``6_eco_input.odb``. The
+rounds were carried on at 15:03 with a copy of ``flow/eco_rounds.sh`` whose loop starts at round 2
+on that file (kept outside the tree: the loop bounds and the first input are its only changes),
+with the environment that ``mk/backend.mk`` gives the script, at 12 threads. Round 2's extraction
+and repair gave the same figures as before the stop. The clone was then moved to commit 16a6006,
+whose files for every stage equal those of 01911d0, and ``make signoff THREADS=12 ECO=repair
+SIGNOFF_ARGS="-j 12 --record"`` was called again at 17:09: the stamps and databases up to the ECO
+were kept, and make began at the final database.
+
+.. code-block:: text
+
+   ECO round 2         route: 121 nets and 1,537 beside them; 2,778 s, 32.1 GB; 0 violations left
+   ECO round 3         routed input: setup +3.5 ps, hold +4.9 ps, 1 slew pin (1.3% over)
+                       repair: 11 buffers on 8 slew nets, 7 Vt swaps for setup (estimate +16.4 ps),
+                       2 hold buffers; route: 39 nets and 423 beside them; 1,792 s, 27.7 GB; 0 left
+   ECO round 4         routed input: setup +15.4 ps, hold +6.1 ps, no slew pin, closest 4.0% inside
+                       repair: 1 buffer, 3 Vt swaps; route: 13 nets and 96 beside them; 679 s; 0 left
+   ECO round 5         routed input: setup +17.1 ps, hold +6.1 ps, closest slew 5.1% inside:
+                       nothing to repair, done; the last ECO route left no router violation
+   ECO result          68,893 cells, 9,927.0 um2 of standard cells without taps, 1,789 hold cells
+                       (``scripts/hold_cells.py`` on ``6_eco.odb``)
+
+The flow's figures are on its own extraction at both corners; sign-off's are below.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff``'s build step (final database, GDS, hand-off views, 1,693 s) ended at 17:38, and
+``signoff run`` and the own checks then ran side by side. This is not a one-piece run from an
+empty build folder at one commit: the stages up to the clock trees were made at commit 672b28f,
+global route to ECO round 1 at 01911d0, and the rest at 16a6006, whose files for every stage are
+the same; ECO rounds 2 to 5 were run by hand as described above.
+
+``signoff run signoff/vesoul_rf.toml -j 12 --record`` at 16a6006, read from
+``build/signoff/vesoul_rf/report.json``: **SIGNOFF PASS**, 29 passed (rebuilt, lock, size, design,
+structure, bench 16 of 16, coverage, equiv, rtl, mutants, gatesim 24 of 24, grid, lvs,
+crossings 9 of 9, drc, macros, parasitics, electrical 19 of 19, slack 54 of 54, corners, power,
+ir, routing, placement, exceptions, clocks 24 of 24, constrained, sdc, goals 13 of 13); not
+applicable: frozen, antenna, levels, faults, record (``--record`` writes the figures; the clone's
+``runs/signoff.csv`` was not committed, since this database is not a release).
+
+.. code-block:: text
+
+   setup, SS              +17.1 ps (func and bist; goal at least +15)   shift +649.5 ps
+   hold, FF               +6.1 ps (func, shift, bist; goal at least +5); SS +21.7 ps
+   standard-cell area     9,927.0 um2 (goal at most 10,000)
+   power-virus power, SS  170.2 mW (goal at most 172.0), 124.2 mW of it the SRAMs' estimate
+   static IR drop         9.21 mV, 1.46%
+   cells                  68,893 placed, 56,670 logic in sign-off's count, 62,616 synthesized
+   sign-off clock figures skew 68.7 ps, latency 292.9 ps at SS (sign-off's own measure)
+
+Own checks (``build/signoff/steps``):
+
+- Passed: scan shift (17 chains, 12,685 of 12,685 flops, 182 s), ``make xcheck`` and
+  ``make xcheck-netlist``, ``scripts/check_floorplan.py``, hold count (1,789 against at most
+  2,624), the spare check and its failing case, the view check at SS, TT and FF (329 s),
+  ``make bist-netlist`` (1,296 s: the three cases at SS and FF, 0 errors; the SDF fold of the
+  spare cells' tied inputs worked on the full netlist, where run route-11 had 1,530 SDF errors),
+  ``make bist-crossing`` (1,099 cases, 0 misses) and ``make bist-crossing-negative``.
+- **Failed: ``make clock-report``.** ``core_clk`` skew over every sink, the SRAMs included, is
+  83.0 ps at SS on the final database against the specification's 80 ps (insertion 327.0 ps at
+  ``u_collector_hi.g_operand[1].value[209]``, earliest 243.9 ps at bank 3's low SRAM); 58.5 ps at
+  FF. Insertion is within 350 ps at both corners. Sign-off's own clock figures (68.7 ps) do not
+  measure this target.
+- **Failed: ``scripts/check_cells.py``.** 68,057 logic cells, spares apart, against the flow's own
+  bound of 68,000 for release 1.2 (release 1.1: 70,710); every other item of it passed (SLVT 1.1%,
+  outline, macros).
+
+``make signoff`` therefore ended with "sign-off not met".
+
+The skew miss, read
+-------------------
+
+The latest sinks are collector registers behind LVT clock gates on ``clktree_h_3``'s branch.
+Timed with the same script on the routed database before the ECO (``6_route.odb`` with its own
+extraction), no sink was later than 319.8 ps and the skew was under 77 ps; the same branch was
+5 to 9 ps earlier at each level (``clktree_h_3`` 170.9 against 175.8 ps late arrival, the clock
+gate ``u_icg_clone14`` 336.1 against 344.2 ps). No clock cell changed between global route and
+the final database. What changed is the wire: the ECO's route also routes every net with wires
+near a changed cell (``flow/eco_route.py``), and the four rounds listed 709 nets of the clock
+network among those (622 in round 1), ``clktree_h_3``'s branch among them.
+
+The fix is a stage after the ECO (``flow/skew.tcl``, ``flow/skew_check.tcl``, stage ``6_skew``,
+commit 761ca14): the drivers of the sinks later than the earliest plus 76 ps go one threshold
+flavour faster, in the same footprint, so that no wire changes. Run by hand on this run's
+``6_eco.odb`` with its own extraction: 27 clock gates LVT to SLVT, skew 75.8 ps at SS and 55.8 ps
+at FF (``scripts/clock_report.tcl``), setup +17.1 ps and hold +6.1 ps unchanged in the flow's
+timing at both corners. It has not run through make, the final database, the hand-off or
+``signoff run``. Keeping the clock nets out of the ECO's reroute would remove the cause; it is
+not done, since a held clock net beside a new cell can block its pins (the reason for the
+reroute), and it would need the ECO rounds again.
+
+Next: in this clone at the new commit, ``make signoff`` would begin at stage ``6_skew`` and take
+about 2.5 hours (build step about 30 minutes, ``signoff run`` 2 h 7 min here). The build folder
+is bound to its clone's path: the synthesis stamp holds absolute paths, so a clone elsewhere
+builds from synthesis.
+
+.. image:: route-12.png
+   :width: 300
+   :alt: Run route-12's final database
+
+``make final-picture`` on the final database (before the skew stage): spare groups as white
+squares, the SRAM clock drivers as red crosses, the SRAMs' own clock buffers as yellow crosses.
+
 What it showed
 --------------
 
@@ -67,7 +175,12 @@ What it showed
   route-10 had at detailed route, 68 more hold cells, and 10,047.7 um2 of standard cells, so
   release 1.2's area goal of 10,000 um2 (met at 9,988.6 um2 by runs route-10 and route-11) is
   not met by the flow as it stands. The margin had been listed as thin.
-- An area recovery must respect the routed slew: ``repair_timing -recover_power`` at global route
-  does not, on this design. This is the first attempt at the area goal for the mended RTL.
+- ``repair_timing -recover_power`` at global route meets the area goal (9,927.0 um2 at sign-off),
+  but sizes drivers down against the router's estimate: the routed database had 5,064 slew pins,
+  and the first ECO round cost a route of 949 nets and 9,612 beside them (84 minutes).
+- The ECO's reroute of nets beside changed cells takes clock nets too, and moved the skew over the
+  specification's limit (above).
 - On this machine the build step up to the ECO takes about as long as in run route-11 (detailed
-  route 113 min), so ``make signoff`` with its sign-off run takes longer than a working session.
+  route 113 min), so ``make signoff`` with its sign-off run takes longer than a working session:
+  here about 4.5 hours of build to the ECO, about 3 h 20 min of ECO rounds, 28 minutes of build step
+  and 2 h 7 min of ``signoff run``.

@@ -49,12 +49,17 @@ The main source (HEAD) is release 1.1's function with one mend since: a core res
 of an APB BIST run and the APB side's load of its result could rewrite the result while that side
 was loading it, so that a run that found a failing macro could read as passing. The core's
 acknowledge now holds the result through a core reset until the APB side has taken it (doc/spec.rst,
-BIST; design review row B1; run bist-crossing-1; `make bist-crossing`). The mend is **not laid out
-or signed off yet**: run route-12 (runs/route-12.rst), which builds it with release 1.2's flow,
-reached detailed route but has no final database (see Status). Release 1.2 (the hold and power
+BIST; design review row B1; run bist-crossing-1; `make bist-crossing`). Run route-12
+(runs/route-12.rst) laid the mend out with release 1.2's flow at commit 16a6006 and `signoff run`
+gave **SIGNOFF PASS** (29 passed, release 1.2's goals 13 of 13), but two of `make signoff`'s own
+checks failed on that database: `core_clk` skew over every sink is 83.0 ps at SS against the
+specification's 80 ps, and 68,057 logic cells stand against the flow's own bound of 68,000. So the
+mended design is **not signed off** (see Status). A skew repair stage (commit 761ca14) brought the
+skew to 75.8 ps when run by hand on that run's ECO result, but has not yet run through make and
+sign-off. Release 1.2 (the hold and power
 recovery with spare cells, doc/spec.rst, Hold and power recovery, and Spare cells) is paused and
-not declared; its last full builds, runs route-10 and route-11, are of the RTL before the mend and
-have no sign-off verdict. The signed-off releases remain 1.0 and 1.1.
+not declared; runs route-10 and route-11 are of the RTL before the mend and have no sign-off
+verdict, and run route-12 (the mend) misses the skew target and the logic-cell bound. The signed-off releases remain 1.0 and 1.1.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
@@ -149,9 +154,8 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 30f5218, release 1.2's flow: 5 passed,
-  0 failed, 1,832 s at `nice -n 10` beside a sign-off run, on a machine that ran the flow's stages
-  about 2.3 times slower than the one of run route-10).
+- CI passes in a clean clone with an empty HOME (commit 53c58de: 7 passed, 0 failed, about 25
+  minutes at `nice -n 10` beside an ECO route).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -169,6 +173,10 @@ Closed:
   --release` on the ECO configuration passed with nothing open. The age-limit weakness of release
   1.0 is closed in release 1.1.
 
+- `make bist-netlist` folds the SDF paths of inputs that share a net (the spare cells' tied inputs);
+  on run route-12's final netlist it passed at SS and FF with no SDF error (run route-11 had
+  1,530).
+
 RTL freeze: the RTL was frozen at commit 44fb2a6, the RTL of every run from place-4 to route-8.
 It has changed twice since: the write age limit of release 1.1, and the mend of the BIST result
 crossing at commit 672b28f (`rtl/rf_mbist.v`, design review row B1, from a failing test). A later
@@ -178,31 +186,42 @@ Open (`signoff/pending` is empty: no sign-off item has been judged as failing on
 
 - The BIST result crossing mend (commit 672b28f) is in the RTL, its constraints comment and
   crossing entry, and tested at RTL (`make bist-crossing`: 1,099 cases, 0 misses; the controller
-  before the mend and the mutants check's one new survivor both fail it; locked bench 16 of 16,
-  coverage 3 of 3, mutants 29 of 30 and 19 of 20, `make xcheck` and the four-state check of the
-  synthesized netlist pass; run bist-crossing-1). It is not laid out: no database of HEAD exists,
-  so no `signoff run` and none of the layout's own checks have judged it.
-- Run route-12: its first start (commit 672b28f) reached global route with 10,047.7 um2 of
-  standard cells without taps, above release 1.2's goal of 10,000 um2 before the ECO rounds add
-  area (runs route-10 and route-11, with the RTL before the mend, ended at 9,988.6). Its second
-  start added an area recovery at global route (commit 01911d0): 9,850.0 um2, but the routed
-  database came with 5,332 pins over the slew limit and setup at -33.7 ps, so the recovery was
-  taken out (commit 69cdce2) and the start stopped before the ECO. The area goal of the mended
-  RTL needs another approach; this was the first attempt.
+  before the mend and the mutants check's one new survivor both fail it; run bist-crossing-1).
+- Run route-12 (runs/route-12.rst) laid it out: the flow of commit 16a6006 (area and power
+  recovery at global route, commit 53c58de), ECO rounds 2 to 5 carried on by hand with the flow's
+  scripts after a session's end had stopped round 2. `signoff run` on the final database: SIGNOFF
+  PASS, 29 passed; setup +17.1 ps at SS, hold +6.1 ps at FF, 9,927.0 um2 of standard cells,
+  170.2 mW in the power virus at SS, IR drop 9.21 mV (1.46%). Own checks passed but two: **`make
+  clock-report`**, `core_clk` skew 83.0 ps at SS over the 80 ps limit (58.5 ps at FF), and
+  **`scripts/check_cells.py`**, 68,057 logic cells over the flow's own bound of 68,000. `make
+  signoff` therefore reports "sign-off not met", and the mend is not signed off. The run is also
+  not one piece from an empty build folder: its stages were made at three commits whose stage
+  files are equal, and four ECO rounds were run by hand.
+- The skew: the ECO rounds reroute nets near changed cells, 709 clock-network nets among them,
+  and the branch of `clktree_h_3` came out 8 ps later than before the ECO. Stage `6_skew`
+  (`flow/skew.tcl`, `flow/skew_check.tcl`, commit 761ca14) swaps the clock cells that drive the
+  latest sinks one threshold flavour faster in the same footprint; by hand on route-12's ECO
+  result it swapped 27 clock gates and gave 75.8 ps at SS, 55.8 ps at FF, with setup and hold
+  unchanged in the flow's timing. Not yet run through make, the final database and `signoff run`.
+- The logic-cell bound: the mended RTL with the area recovery places 57 cells over the bound that
+  release 1.2's flow set itself; no cause has been read yet, and the bound stands.
 - A whole `make signoff` (build, then sign-off and the own checks) takes longer than one working
-  session on the machine of run route-12 (detailed route 113 min, the build step about 4.5 hours
-  before the sign-off run). It must start at the beginning of a session on a faster machine, or be
-  cut into stages whose databases survive between sessions.
-- `make bist-netlist` now folds the SDF paths of inputs that share a net (the spare cells' tied
-  inputs), which Icarus could not annotate in run route-11; the fold was tried on a small netlist
-  with those cells in Icarus (no SDF error, delays merged as stated) but has not run on a full
-  database.
+  session on the machine of run route-12 (about 4.5 hours to the ECO, 3 h 20 min of ECO rounds,
+  2 h 7 min of `signoff run`). It must start at the beginning of a session, or be carried in
+  stages whose build folder survives between sessions.
 - Release 1.2 is paused: its Liberty views and spare list were removed from `views/` with their
   `[[rebuilt]]` entries (they were built from route-11's database of the RTL before the mend), and
   its goals stay in `signoff/vesoul_rf.toml`. Open for it: a signed-off database, `signoff run
   --release`, the integration notes' figures and the design review rows H1 to H4's final parts.
 
 These are the weaknesses we know of:
+
+- The timing ECO's route reroutes clock nets that lie near a changed cell, with the router's own
+  result in place of the tree's route; stage `6_skew` repairs the skew afterwards by threshold
+  swaps and does not remove the cause. Its failing branch (skew over 80 ps after the swaps) has
+  not been seen to fail.
+- A build folder is bound to the path of its clone: the synthesis stamp holds absolute paths, so
+  a copy of the build folder under another clone rebuilds from synthesis.
 
 - `make bist-crossing` runs the RTL in Verilator, two-state and with no delays: it judges a load of
   the results by its distance from their last change (one `core_clk` period) and does not model a
@@ -309,17 +328,16 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, the four-state reset check, and the BIST result crossing
 test with its planted faults (`make bist-crossing`, `make bist-crossing-negative`). `.ci/run`
-calls it. In a clean clone with an empty HOME at commit 12048e8 it passed, 7 passed and 0 failed,
-in about 22 minutes at `nice -n 19` beside a flow run. The commits after 12048e8 change the
-global-route stage and take that change out again (CI stops at global placement), documents and
-run records.
+calls it. In a clean clone with an empty HOME at commit 53c58de it passed, 7 passed and 0 failed,
+in about 25 minutes at `nice -n 10` beside an ECO route. The commits after 53c58de add the skew
+stage after the ECO (CI stops at global placement), documents and run records.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
 | `make bench` | `signoff` lock, design and bench checks only |
 | `make synth floorplan pdn place` | the flow stages to placement, each writing its database under `build/flow/` |
-| `make cts grt route eco final` | clock tree, global route with repair, detailed route and fill, timing ECO, final database and parasitics |
+| `make cts grt route recover eco skew final` | clock tree, global route with repair and area recovery, detailed route and fill, Vt recovery, timing ECO rounds, clock skew repair by threshold swaps of clock cells (stage `6_skew`), final database and parasitics |
 | `make gds views final-picture` | GDS, Liberty and LEF views, and the layout picture of the final database |
 | `make handoff` | every hand-off view from the final database into `build/handoff/` (doc/integration.rst); `make handoff-commit` copies the LEF, the Liberty files and the spare list into `views/` |
 | `make view-check` | each hand-off Liberty against flat timing of the final database at its corner, and the pins of LEF, Liberty and netlist (`make view-check-negative` shows it failing on planted faults) |
