@@ -422,7 +422,8 @@ of the BIST handshake with core resets swept over the end of an APB run.
        and timing at both corners. The cause, the reroute of clock nets, stays.
      - ``make clock-report`` in run route-12's ``make signoff`` (failed, 83.0 ps). The stage by hand
        on route-12's ECO result: 27 clock gates swapped, 75.8 ps at SS and 55.8 ps at FF, setup
-       and hold unchanged in the flow's timing; not yet through make and ``signoff run``.
+       and hold unchanged in the flow's timing; the same through ``make skew``. Its final database
+       has not been through ``signoff run``.
    * - W1
      - Copying the changed registers' fan-in cones from the patched RTL's synthesis would bring a
        second grant. Each age count restarts when its head commits, and a bank's commit is the

@@ -150,15 +150,19 @@ commit 761ca14): the drivers of the sinks later than the earliest plus 76 ps go 
 flavour faster, in the same footprint, so that no wire changes. Run by hand on this run's
 ``6_eco.odb`` with its own extraction: 27 clock gates LVT to SLVT, skew 75.8 ps at SS and 55.8 ps
 at FF (``scripts/clock_report.tcl``), setup +17.1 ps and hold +6.1 ps unchanged in the flow's
-timing at both corners. It has not run through make, the final database, the hand-off or
-``signoff run``. Keeping the clock nets out of the ECO's reroute would remove the cause; it is
+timing at both corners. ``make skew THREADS=12 ECO=repair`` in the clone at commit 615ce2c
+(about 8 minutes, extraction included) ran the stage through make from the same ``6_eco.odb``, with the
+same swaps and figures, and both clock reports passed. The final database after it has not been
+through ``signoff run`` or the own checks. Keeping the clock nets out of the ECO's reroute would remove the cause; it is
 not done, since a held clock net beside a new cell can block its pins (the reason for the
 reroute), and it would need the ECO rounds again.
 
-Next: in this clone at the new commit, ``make signoff`` would begin at stage ``6_skew`` and take
-about 2.5 hours (build step about 30 minutes, ``signoff run`` 2 h 7 min here). The build folder
-is bound to its clone's path: the synthesis stamp holds absolute paths, so a clone elsewhere
-builds from synthesis.
+After it, ``make gds views handoff THREADS=12 ECO=repair`` in the same clone at 615ce2c made the
+final database, GDS, views and hand-off from ``6_skew.odb`` (20:04 to 20:38 UTC, exit 0, both
+hand-off SDC checks passed). Next: ``make signoff`` in that clone would find the build step made
+and go on to ``signoff run`` and the own checks (about 2 h 10 min here). The build folder is bound
+to its clone's path: the synthesis stamp holds absolute paths, so a clone elsewhere builds from
+synthesis.
 
 .. image:: route-12.png
    :width: 300

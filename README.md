@@ -55,8 +55,8 @@ gave **SIGNOFF PASS** (29 passed, release 1.2's goals 13 of 13), but two of `mak
 checks failed on that database: `core_clk` skew over every sink is 83.0 ps at SS against the
 specification's 80 ps, and 68,057 logic cells stand against the flow's own bound of 68,000. So the
 mended design is **not signed off** (see Status). A skew repair stage (commit 761ca14) brought the
-skew to 75.8 ps when run by hand on that run's ECO result, but has not yet run through make and
-sign-off. Release 1.2 (the hold and power
+skew to 75.8 ps on that run's ECO result (`make skew` in the run's clone at commit 615ce2c), but
+its final database has not been through `signoff run` and the own checks. Release 1.2 (the hold and power
 recovery with spare cells, doc/spec.rst, Hold and power recovery, and Spare cells) is paused and
 not declared; runs route-10 and route-11 are of the RTL before the mend and have no sign-off
 verdict, and run route-12 (the mend) misses the skew target and the logic-cell bound. The signed-off releases remain 1.0 and 1.1.
@@ -154,8 +154,8 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 53c58de: 7 passed, 0 failed, about 25
-  minutes at `nice -n 10` beside an ECO route).
+- CI passes in a clean clone with an empty HOME (commit 615ce2c, with the skew stage: 7 passed,
+  0 failed, about 25 minutes at `nice -n 10` beside flow runs; 53c58de passed too).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -202,7 +202,8 @@ Open (`signoff/pending` is empty: no sign-off item has been judged as failing on
   (`flow/skew.tcl`, `flow/skew_check.tcl`, commit 761ca14) swaps the clock cells that drive the
   latest sinks one threshold flavour faster in the same footprint; by hand on route-12's ECO
   result it swapped 27 clock gates and gave 75.8 ps at SS, 55.8 ps at FF, with setup and hold
-  unchanged in the flow's timing. Not yet run through make, the final database and `signoff run`.
+  unchanged in the flow's timing; `make skew` in the run's clone at commit 615ce2c gave the same.
+  The final database after it has not been through `signoff run` and the own checks.
 - The logic-cell bound: the mended RTL with the area recovery places 57 cells over the bound that
   release 1.2's flow set itself; no cause has been read yet, and the bound stands.
 - A whole `make signoff` (build, then sign-off and the own checks) takes longer than one working
@@ -328,9 +329,9 @@ The test command is `make ci`. It runs the lock, design, bench, coverage and mut
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, the four-state reset check, and the BIST result crossing
 test with its planted faults (`make bist-crossing`, `make bist-crossing-negative`). `.ci/run`
-calls it. In a clean clone with an empty HOME at commit 53c58de it passed, 7 passed and 0 failed,
-in about 25 minutes at `nice -n 10` beside an ECO route. The commits after 53c58de add the skew
-stage after the ECO (CI stops at global placement), documents and run records.
+calls it. In a clean clone with an empty HOME at commit 615ce2c it passed, 7 passed and 0 failed,
+in about 25 minutes at `nice -n 10` beside flow runs. The commits after 615ce2c change only
+documents and run records.
 
 | Command | What it does |
 |---|---|
