@@ -188,13 +188,76 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 400 -verbose
 # Area and power recovery: cells on paths with setup slack to spare are sized down or given a
-# slower threshold flavour, with the repair's margin kept. The mended RTL of run route-12 placed
-# with 60 um2 more standard cells than runs route-10 and route-11 at this stage (10,047.7 um2
-# without taps, against their final 9,988.6 and release 1.2's goal of 10,000), and the ECO rounds
-# only add area. On that stage's database, with placement parasitics, this recovery resized 4,968
-# cells and took 200 um2 off with the worst setup slack unchanged (-0.43 ps). Hold is repaired
-# after it.
+# slower threshold flavour, keeping the repair's 25 ps of setup margin. The mended RTL of run
+# route-12 placed with 60 um2 more standard cells than runs route-10 and route-11 at this stage
+# (10,047.7 um2 without taps, against their final 9,988.6 and release 1.2's goal of 10,000), and
+# the ECO rounds only add area. On that stage's database, with placement parasitics, this
+# recovery resized 4,968 cells and took 200 um2 off with the worst setup slack unchanged
+# (-0.43 ps). Hold is repaired after it.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 repair_timing -recover_power 100 -setup_margin 25 -verbose
+
+# The recovery sizes drivers down without checking slew (OpenROAD issue "repair_timing
+# -recover_power generates DRV violations"). In run route-12 it left 7,082 pins over the limit
+# here and 5,064 after detailed route, and the first ECO round's 480 buffers then put the design
+# over release 1.2's cell goal. A second repair_design here added 748 buffers and took the
+# recovered area back. So the driver of each net that the recovery took inside the 20% margin
+# gets its earlier master back; on route-12's tree database that was 595 drivers and 91 of the
+# 196 um2 recovered. A stronger driver loads its own driver more, hence the passes. The
+# libraries' limit is 320 ps at every corner, and the SRAM pins keep their own 227 ps.
+set slew_limit 320
+set slew_report $build/reports/6_grt_recover_slew.rpt
+set_max_transition [expr {0.8 * $slew_limit}] [current_design]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  report_check_types -max_slew -violators > $slew_report
+  set restored {}
+  set kept 0
+  set file [open $slew_report]
+  while {[gets $file line] >= 0} {
+    if {![string match "*(VIOLATED)" $line]} {
+      continue
+    }
+    # The timer names pins without escapes; the database escapes an instance's brackets.
+    set name [lindex [regexp -inline {\S+} $line] 0]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set term [$block findBTerm $name]
+    } else {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
+    }
+    if {$term eq "NULL"} {
+      error "recovery slew: pin $name not found in the database"
+    }
+    set net [$term getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $restored [$driver getName]]} {
+      continue
+    }
+    set before [dict get $masters [$driver getName]]
+    if {$before ne [[$driver getMaster] getName]} {
+      replace_cell [$driver getName] $before
+      dict set restored [$driver getName] 1
+    } else {
+      incr kept
+    }
+  }
+  close $file
+  puts "recovery slew pass $pass: [dict size $restored] drivers restored, $kept violating pins with an unchanged driver"
+  if {[dict size $restored] == 0} {
+    break
+  }
+}
+set_max_transition $slew_limit [current_design]
+puts "after recovery: setup [format %.1f [sta::worst_slack -max]] ps, slew [sta::max_slew_violation_count], load [sta::max_capacitance_violation_count], design area [format %.1f [expr {[rsz::design_area] * 1e12}]] um2"
 set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
 unset_dont_use $hold_cell
 repair_timing -hold -hold_margin 5 -verbose
