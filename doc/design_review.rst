@@ -13,8 +13,8 @@ routed runs and their records (run route-4). Rows P1 to P3 come from reading the
 output and the flow after run route-4 (run ir-3). Rows V1 to V3 come from reading the Makefile, the
 views script and the constraints against the hand-off that the specification names. Coverage that
 has not yet run is marked planned. Rows E1 and E2 come from the closure's first one-piece run
-(run route-6), row E3 from the ECO rounds of run route-7, row E4 from those of run route-8 and row E5 from
-run route-12's own checks.
+(run route-6), row E3 from the ECO rounds of run route-7, row E4 from those of run route-8, and
+rows E5 and E6 from run route-12's own checks.
 Rows W1 to W3 come from the review of the write age limit of release 1.1 (ECO 1). Rows H1 to H4
 come from the review of the hold and power recovery of release 1.2. Row B1 comes from a simulation
 of the BIST handshake with core resets swept over the end of an APB run.
@@ -417,13 +417,27 @@ of the BIST handshake with core resets swept over the end of an APB run.
        out 8 ps later at SS, so ``core_clk``'s skew over every sink rose from under 77 ps on the
        routed database to 83.0 ps on the final one, over the 80 ps limit.
      - high
-     - Open: stage ``6_skew`` (``flow/skew.tcl``, ``flow/skew_check.tcl``) after the ECO swaps the
-       drivers of the latest sinks one threshold flavour faster in their footprint and checks skew
-       and timing at both corners. The cause, the reroute of clock nets, stays.
-     - ``make clock-report`` in run route-12's ``make signoff`` (failed, 83.0 ps). The stage by hand
-       on route-12's ECO result: 27 clock gates swapped, 75.8 ps at SS and 55.8 ps at FF, setup
-       and hold unchanged in the flow's timing; the same through ``make skew``. Its final database
-       has not been through ``signoff run``.
+     - Mended, cause open: stage ``6_skew`` (``flow/skew.tcl``, ``flow/skew_check.tcl``) after the
+       ECO swaps the drivers of the latest sinks one threshold flavour faster in their footprint
+       and checks skew and timing at both corners. The cause, the reroute of clock nets, stays.
+     - ``make clock-report`` in run route-12's first ``make signoff`` (failed, 83.0 ps). With the
+       stage (27 clock gates swapped), run route-12's second ``make signoff`` (f8bdb32): clock
+       report passed at 75.8 ps SS and 55.8 ps FF, ``signoff run`` SIGNOFF PASS with setup, hold
+       and area unchanged and its own clock skew 61.5 ps.
+   * - E6
+     - The area recovery at global route (``repair_timing -recover_power``) sizes drivers down
+       without checking slew. On run route-12's tree database it took the pins over the limit at
+       global route from 0 to 7,082; 5,064 were left after detailed route, the first ECO round
+       added 480 buffers for them, and the final database had 68,057 logic cells against the
+       flow's own bound of 68,000.
+     - medium
+     - Open: global route gives the driver of each net that the recovery took inside the 20% slew
+       margin its earlier master back (commit 767a0cb). A second ``repair_design`` there was tried
+       first and added 748 buffers.
+     - ``scripts/check_cells.py`` in run route-12's ``make signoff`` (failed, 68,057). The stage
+       on route-12's tree database outside the flow: 595 drivers restored in one pass, no pin
+       left inside the margin, 67,504 logic cells and 9,941.1 um2 at global route. Run route-13
+       (under way) lays it out.
    * - W1
      - Copying the changed registers' fan-in cones from the patched RTL's synthesis would bring a
        second grant. Each age count restarts when its head commits, and a bank's commit is the

@@ -332,7 +332,8 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - the mend with release 1.2's flow and the area recovery at global route; ECO rounds 2 to 5
        carried on by hand in the next session; SIGNOFF PASS (29 passed, goals 13 of 13); own
        checks: ``core_clk`` skew 83.0 ps at SS over the 80 ps limit, 68,057 logic cells over the
-       own bound of 68,000; ``make signoff`` not met
+       own bound of 68,000. With stage ``6_skew`` added (f8bdb32): SIGNOFF PASS again, skew
+       75.8 ps, every own check passed but the logic cells (68,057); ``make signoff`` not met
      - 17.1
      - 0
      - 6.1 (FF)
@@ -340,6 +341,17 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
      - 0
      - 9,927.0 without taps, spares included
      - `route-12 <route-12.rst>`_
+   * - route-13
+     - the mended BIST crossing, flow 767a0cb
+     - route-12's stages to the clock trees, then global route with the slew restore after the
+       area recovery; under way (see the record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,941.1 at global route (a trial of the stage)
+     - `route-13 <route-13.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,
 `bist-2 <bist-2.rst>`_), the own checks (`own-checks <own-checks.rst>`_) and the model checks of

@@ -159,10 +159,63 @@ reroute), and it would need the ECO rounds again.
 
 After it, ``make gds views handoff THREADS=12 ECO=repair`` in the same clone at 615ce2c made the
 final database, GDS, views and hand-off from ``6_skew.odb`` (20:04 to 20:38 UTC, exit 0, both
-hand-off SDC checks passed). Next: ``make signoff`` in that clone would find the build step made
-and go on to ``signoff run`` and the own checks (about 2 h 10 min here). The build folder is bound
-to its clone's path: the synthesis stamp holds absolute paths, so a clone elsewhere builds from
-synthesis.
+hand-off SDC checks passed).
+
+Sign-off after the skew stage
+-----------------------------
+
+In the next session the clone was laid anew at the same path (/work/one17) at commit f8bdb32,
+whose files for every stage equal 615ce2c's, with the surviving build folder linked in; every
+stamp's hashes matched. ``make signoff THREADS=12 ECO=repair SIGNOFF_ARGS="-j 12 --record"``
+(21:29 to 23:49 UTC) found the build step made (46 s) and ran ``signoff run`` (8,335 s, 15.2 GB)
+beside the own checks.
+
+``signoff run``: **SIGNOFF PASS**, 29 passed, goals 13 of 13, the same checks as before the skew
+stage. The swaps moved only the clock figures and the power:
+
+.. code-block:: text
+
+                          before the skew stage   after it
+   setup, SS              +17.1 ps                +17.1 ps
+   hold, FF               +6.1 ps                 +6.1 ps
+   standard-cell area     9,927.0 um2             9,927.0 um2
+   power-virus power, SS  170.21 mW               170.23 mW (leakage 1.330 to 1.335 mW)
+   static IR drop         9.21 mV, 1.46%          9.21 mV, 1.46%
+   sign-off clock skew    68.7 ps                 61.5 ps
+   make clock-report, SS  83.0 ps (fail)          75.8 ps, insertion 319.8 ps (pass)
+   make clock-report, FF  58.5 ps                 55.8 ps, insertion 233.8 ps (pass)
+
+Every own check passed but one: scan shift, ``make xcheck``, ``make xcheck-netlist``,
+``scripts/check_floorplan.py``, the clock report, hold count (1,789), the spare check and its
+failing case, the view check, ``make bist-netlist`` (1,484 s, 0 SDF errors), ``make
+bist-crossing`` and its failing case. **``scripts/check_cells.py`` failed again**: 68,057 logic
+cells against the flow's bound of 68,000. ``make signoff`` ended "1 of 15 steps failed or open,
+sign-off not met". The row ``check-cells`` in ``signoff/pending`` lists it.
+
+The logic cells, read
+---------------------
+
+``scripts/check_cells.py`` on each stage's database of this run:
+
+.. code-block:: text
+
+   5_cts.odb           66,855     (run route-11: 66,420)
+   6_1_grt.odb         67,503
+   6_route.odb         67,503
+   6_recover.odb       67,503     Vt swaps only
+   ECO round 1         67,995     480 buffers on the slew pins that the recovery left
+   6_eco.odb           68,057     rounds 2 to 4
+   final.odb           68,057     27 clock gates swapped in their footprint
+
+Run route-11 ended at 67,072, with 102 nets rerouted in its first ECO round and 8 slew pins on
+its routed database. Here the area recovery at global route (``repair_timing -recover_power``)
+had sized drivers down without checking slew, a known fault of the tool (OpenROAD issue
+"repair_timing -recover_power generates DRV violations"). Timed on a copy of this run's tree
+database outside the flow, the recovery took the pins over the limit at global route from 0 to
+7,082. After routing 5,064 were left, and ECO round 1 added 480 buffers for them, 492 cells in
+all. The bound was missed by that repair. Commit 767a0cb changes the global-route stage so that
+the driver of each net taken inside the 20% margin gets its earlier master back; run route-13
+lays the mend out with it.
 
 .. image:: route-12.png
    :width: 300
@@ -180,10 +233,12 @@ What it showed
   release 1.2's area goal of 10,000 um2 (met at 9,988.6 um2 by runs route-10 and route-11) is
   not met by the flow as it stands. The margin had been listed as thin.
 - ``repair_timing -recover_power`` at global route meets the area goal (9,927.0 um2 at sign-off),
-  but sizes drivers down against the router's estimate: the routed database had 5,064 slew pins,
-  and the first ECO round cost a route of 949 nets and 9,612 beside them (84 minutes).
+  but sizes drivers down without checking slew: the routed database had 5,064 slew pins, the
+  first ECO round cost a route of 949 nets and 9,612 beside them (84 minutes), and its 480
+  buffers put the design 57 cells over the flow's logic-cell bound.
 - The ECO's reroute of nets beside changed cells takes clock nets too, and moved the skew over the
-  specification's limit (above).
+  specification's limit. Stage ``6_skew`` brought it back to 75.8 ps with no other sign-off
+  figure changed but the power (+0.03 mW).
 - On this machine the build step up to the ECO takes about as long as in run route-11 (detailed
   route 113 min), so ``make signoff`` with its sign-off run takes longer than a working session:
   here about 4.5 hours of build to the ECO, about 3 h 20 min of ECO rounds, 28 minutes of build step

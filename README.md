@@ -50,16 +50,16 @@ of an APB BIST run and the APB side's load of its result could rewrite the resul
 was loading it, so that a run that found a failing macro could read as passing. The core's
 acknowledge now holds the result through a core reset until the APB side has taken it (doc/spec.rst,
 BIST; design review row B1; run bist-crossing-1; `make bist-crossing`). Run route-12
-(runs/route-12.rst) laid the mend out with release 1.2's flow at commit 16a6006 and `signoff run`
-gave **SIGNOFF PASS** (29 passed, release 1.2's goals 13 of 13), but two of `make signoff`'s own
-checks failed on that database: `core_clk` skew over every sink is 83.0 ps at SS against the
-specification's 80 ps, and 68,057 logic cells stand against the flow's own bound of 68,000. So the
-mended design is **not signed off** (see Status). A skew repair stage (commit 761ca14) brought the
-skew to 75.8 ps on that run's ECO result (`make skew` in the run's clone at commit 615ce2c), but
-its final database has not been through `signoff run` and the own checks. Release 1.2 (the hold and power
-recovery with spare cells, doc/spec.rst, Hold and power recovery, and Spare cells) is paused and
-not declared; runs route-10 and route-11 are of the RTL before the mend and have no sign-off
-verdict, and run route-12 (the mend) misses the skew target and the logic-cell bound. The signed-off releases remain 1.0 and 1.1.
+(runs/route-12.rst) laid the mend out with release 1.2's flow. Its last `make signoff`, at commit
+f8bdb32 with the clock skew stage, gave **SIGNOFF PASS** (29 passed, release 1.2's goals 13 of 13)
+and passed every own check but one: 68,057 logic cells stand against the flow's own bound of
+68,000 (`signoff/pending`, row `check-cells`). So the mended design is **not signed off** (see
+Status). The cause is read: the area recovery at global route left slew pins that the ECO
+repaired with 480 buffers. Commit 767a0cb mends that in the global-route stage, and run route-13
+(runs/route-13.rst) lays the mend out with it; it was under way when this landed. Release 1.2 (the
+hold and power recovery with spare cells, doc/spec.rst, Hold and power recovery, and Spare cells)
+is paused and not declared; runs route-10 and route-11 are of the RTL before the mend and have no
+sign-off verdict. The signed-off releases remain 1.0 and 1.1.
 
 <img src="runs/route-8.png" width="300" alt="Routed Vesoul-RF, run route-8">
 
@@ -182,30 +182,33 @@ It has changed twice since: the write age limit of release 1.1, and the mend of 
 crossing at commit 672b28f (`rtl/rf_mbist.v`, design review row B1, from a failing test). A later
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Open (`signoff/pending` is empty: no sign-off item has been judged as failing on HEAD).
+Open (`signoff/pending` holds one row of our own, `check-cells`; no sign-off item has been
+judged as failing on HEAD).
 
 - The BIST result crossing mend (commit 672b28f) is in the RTL, its constraints comment and
   crossing entry, and tested at RTL (`make bist-crossing`: 1,099 cases, 0 misses; the controller
   before the mend and the mutants check's one new survivor both fail it; run bist-crossing-1).
 - Run route-12 (runs/route-12.rst) laid it out: the flow of commit 16a6006 (area and power
   recovery at global route, commit 53c58de), ECO rounds 2 to 5 carried on by hand with the flow's
-  scripts after a session's end had stopped round 2. `signoff run` on the final database: SIGNOFF
+  scripts after a session's end had stopped round 2, then stage `6_skew` through make (615ce2c)
+  and `make signoff` at f8bdb32, whose files for every stage are the same. `signoff run`: SIGNOFF
   PASS, 29 passed; setup +17.1 ps at SS, hold +6.1 ps at FF, 9,927.0 um2 of standard cells,
-  170.2 mW in the power virus at SS, IR drop 9.21 mV (1.46%). Own checks passed but two: **`make
-  clock-report`**, `core_clk` skew 83.0 ps at SS over the 80 ps limit (58.5 ps at FF), and
+  170.2 mW in the power virus at SS, IR drop 9.21 mV (1.46%). Own checks: all passed, the clock
+  report among them (`core_clk` skew 75.8 ps at SS, 55.8 ps at FF), but
   **`scripts/check_cells.py`**, 68,057 logic cells over the flow's own bound of 68,000. `make
   signoff` therefore reports "sign-off not met", and the mend is not signed off. The run is also
-  not one piece from an empty build folder: its stages were made at three commits whose stage
+  not one piece from an empty build folder: its stages were made at four commits whose stage
   files are equal, and four ECO rounds were run by hand.
-- The skew: the ECO rounds reroute nets near changed cells, 709 clock-network nets among them,
-  and the branch of `clktree_h_3` came out 8 ps later than before the ECO. Stage `6_skew`
-  (`flow/skew.tcl`, `flow/skew_check.tcl`, commit 761ca14) swaps the clock cells that drive the
-  latest sinks one threshold flavour faster in the same footprint; by hand on route-12's ECO
-  result it swapped 27 clock gates and gave 75.8 ps at SS, 55.8 ps at FF, with setup and hold
-  unchanged in the flow's timing; `make skew` in the run's clone at commit 615ce2c gave the same.
-  The final database after it has not been through `signoff run` and the own checks.
-- The logic-cell bound: the mended RTL with the area recovery places 57 cells over the bound that
-  release 1.2's flow set itself; no cause has been read yet, and the bound stands.
+- The logic cells: 480 of them are the first ECO round's buffers on 5,064 slew pins that the area
+  recovery at global route left (it sizes drivers down without checking slew; design review row
+  E6). From commit 767a0cb global route gives those drivers their earlier masters back; on
+  route-12's tree database, outside the flow, that left no pin inside the 20% margin, with 67,504
+  logic cells and 9,941.1 um2 at global route. Run route-13 (runs/route-13.rst) lays it out from
+  route-12's tree database; it had not reached the ECO when this landed, so HEAD's flow from
+  global route on has no routed result yet.
+- The skew: the ECO rounds reroute nets near changed cells, clock nets among them (row E5). Stage
+  `6_skew` repairs the skew afterwards by threshold swaps in the cells' footprints; the cause
+  stays.
 - A whole `make signoff` (build, then sign-off and the own checks) takes longer than one working
   session on the machine of run route-12 (about 4.5 hours to the ECO, 3 h 20 min of ECO rounds,
   2 h 7 min of `signoff run`). It must start at the beginning of a session, or be carried in
@@ -216,6 +219,11 @@ Open (`signoff/pending` is empty: no sign-off item has been judged as failing on
   --release`, the integration notes' figures and the design review rows H1 to H4's final parts.
 
 These are the weaknesses we know of:
+
+- The slew restore after the area recovery at global route gives a driver back its whole earlier
+  master, where a step between the two sizes might have served; on route-12's tree database it
+  gave back 91 of the 196 um2 recovered. Its error path (a pin that the database does not hold)
+  stopped trial 2 of run route-13 before the names were escaped.
 
 - The timing ECO's route reroutes clock nets that lie near a changed cell, with the router's own
   result in place of the tree's route; stage `6_skew` repairs the skew afterwards by threshold
