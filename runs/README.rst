@@ -344,13 +344,13 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
    * - route-13
      - the mended BIST crossing, flow 767a0cb
      - route-12's stages to the clock trees, then global route with the slew restore after the
-       area recovery; under way (see the record)
+       area recovery: setup -2.7 ps, hold +5.0 ps at global route; detailed route under way
+     - -2.7 (global route)
      - -
+     - 5.0 (global route)
+     - 0
      - -
-     - -
-     - -
-     - -
-     - 9,941.1 at global route (a trial of the stage)
+     - 9,941.1 at global route
      - `route-13 <route-13.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,

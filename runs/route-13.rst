@@ -52,3 +52,14 @@ clone /work/one17 was moved to commit 767a0cb and ``make signoff THREADS=12 ECO=
 SIGNOFF_ARGS="-j 12 --record"`` started at 23:50 UTC. Synthesis, floorplan, power grid,
 placement and the clock trees have the same inputs as in run route-12 and were kept from it
 (their figures are in runs/route-12.rst); make began at global route.
+
+.. code-block:: text
+
+   global route        1,834 s (beside a CI run); no overflow; before repair setup -77.3 ps,
+                       hold -9.6 ps, as in run route-12
+                       recovery: 5,078 cells resized; restore pass 1: 595 drivers, pass 2: none;
+                       after it setup +7.6 ps, 0 slew and 0 load violations
+                       85 hold buffers; after repair setup -2.7 ps (4 failing), hold +5.0 ps
+   detailed route      started 00:21 UTC
+
+Global route gave exactly trial 3's figures.

@@ -154,8 +154,8 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit 615ce2c, with the skew stage: 7 passed,
-  0 failed, about 25 minutes at `nice -n 10` beside flow runs; 53c58de passed too).
+- CI passes in a clean clone with an empty HOME (commit d92afd3: 7 passed, 0 failed, about 22
+  minutes at `nice -n 10` beside run route-13's global route; 615ce2c passed too).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
