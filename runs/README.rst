@@ -344,12 +344,13 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
    * - route-13
      - the mended BIST crossing, flow 767a0cb
      - route-12's stages to the clock trees, then global route with the slew restore after the
-       area recovery: setup -2.7 ps, hold +5.0 ps at global route; detailed route under way
-     - -2.7 (global route)
+       area recovery; detailed route clean, 20 slew pins after it (route-12: 5,332); Vt
+       recovery done, ECO round 1 under way at the end of the session that landed this row
+     - -58.4 (routed, flow)
      - -
-     - 5.0 (global route)
+     - -2.2 (FF, flow)
      - 0
-     - -
+     - 0
      - 9,941.1 at global route
      - `route-13 <route-13.rst>`_
 

@@ -60,6 +60,20 @@ placement and the clock trees have the same inputs as in run route-12 and were k
                        recovery: 5,078 cells resized; restore pass 1: 595 drivers, pass 2: none;
                        after it setup +7.6 ps, 0 slew and 0 load violations
                        85 hold buffers; after repair setup -2.7 ps (4 failing), hold +5.0 ps
-   detailed route      started 00:21 UTC
+   detailed route      7,107 s, 41.5 GB; violations 22,332, 2,814, 1,705, 50, 2, 2, 0
+   Vt recovery input   setup -58.4 ps (23 failing), hold -2.2 ps (5 failing), 20 pins over the
+                       slew limit, on the stage's own extraction
+                       (route-12: -33.7 ps with 10 failing, -1.3 ps, 5,332 slew pins)
+   Vt recovery         16,879 swaps, 843 s; setup -58.5 ps (283 failing), hold +0.6 ps, 20 slew pins
+   ECO round 1         started 02:37 UTC
 
-Global route gave exactly trial 3's figures.
+Global route gave exactly trial 3's figures. The restore did what it was for: 20 slew pins on the
+routed database where run route-12 had 5,332. Setup after routing is 25 ps worse than in run
+route-12, and the Vt recovery then leaves 283 endpoints failing, all left to the ECO rounds.
+
+The worst paths at SS on the recovery's result (its database and the first ECO round's
+extraction, read outside the flow): ``wb_data[116]`` to ``u_wb_buffer.stage_data_q[116]`` at
+-58.7 ps, where the global-route hold cell ``hold14068`` (HB4xp67) drives 16.7 fF of wire with a
+390.5 ps slew, one of the 20 slew pins; then write data into the SRAMs, ``wd_in`` of bank 0's and
+bank 2's low macros, at -52 to -58 ps. Whether the ECO's slew and setup repair closes them is
+not yet known.

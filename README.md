@@ -204,8 +204,11 @@ judged as failing on HEAD).
   E6). From commit 767a0cb global route gives those drivers their earlier masters back; on
   route-12's tree database, outside the flow, that left no pin inside the 20% margin, with 67,504
   logic cells and 9,941.1 um2 at global route. Run route-13 (runs/route-13.rst) lays it out from
-  route-12's tree database; it had not reached the ECO when this landed, so HEAD's flow from
-  global route on has no routed result yet.
+  route-12's tree database. Its global route gave the same figures, and its routed database had
+  20 slew pins where route-12's had 5,332, but setup 25 ps worse (-58.4 ps at SS in the flow's
+  timing, a hold cell driving a long wire on a `wb_data` input and write data into two SRAMs).
+  Its ECO rounds were under way when this landed, so HEAD's flow has no result after the Vt
+  recovery yet.
 - The skew: the ECO rounds reroute nets near changed cells, clock nets among them (row E5). Stage
   `6_skew` repairs the skew afterwards by threshold swaps in the cells' footprints; the cause
   stays.
