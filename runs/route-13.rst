@@ -65,7 +65,10 @@ placement and the clock trees have the same inputs as in run route-12 and were k
                        slew limit, on the stage's own extraction
                        (route-12: -33.7 ps with 10 failing, -1.3 ps, 5,332 slew pins)
    Vt recovery         16,879 swaps, 843 s; setup -58.5 ps (283 failing), hold +0.6 ps, 20 slew pins
-   ECO round 1         started 02:37 UTC
+   ECO round 1         routed input: setup -57.6 ps (275 failing), hold +1.6 ps, 20 slew pins
+                       repair: 27 buffers and 10 resizes on 34 slew nets, 137 resizes for setup
+                       (125 Vt swaps; estimate +16.5 ps), 9 hold buffers (estimate +6.5 ps);
+                       438 nets to route and 2,874 beside them; route under way at 03:04 UTC
 
 Global route gave exactly trial 3's figures. The restore did what it was for: 20 slew pins on the
 routed database where run route-12 had 5,332. Setup after routing is 25 ps worse than in run
@@ -75,5 +78,6 @@ The worst paths at SS on the recovery's result (its database and the first ECO r
 extraction, read outside the flow): ``wb_data[116]`` to ``u_wb_buffer.stage_data_q[116]`` at
 -58.7 ps, where the global-route hold cell ``hold14068`` (HB4xp67) drives 16.7 fF of wire with a
 390.5 ps slew, one of the 20 slew pins; then write data into the SRAMs, ``wd_in`` of bank 0's and
-bank 2's low macros, at -52 to -58 ps. Whether the ECO's slew and setup repair closes them is
-not yet known.
+bank 2's low macros, at -52 to -58 ps. The first ECO round's repair estimates +16.5 ps for them
+with 36 new cells (route-12's first round: 492); whether the routed result holds that is not yet
+known.
