@@ -423,7 +423,8 @@ of the BIST handshake with core resets swept over the end of an APB run.
      - ``make clock-report`` in run route-12's first ``make signoff`` (failed, 83.0 ps). With the
        stage (27 clock gates swapped), run route-12's second ``make signoff`` (f8bdb32): clock
        report passed at 75.8 ps SS and 55.8 ps FF, ``signoff run`` SIGNOFF PASS with setup, hold
-       and area unchanged and its own clock skew 61.5 ps.
+       and area unchanged and its own clock skew 61.5 ps. Run route-13's ``make signoff``: the
+       stage found 76.7 ps at SS and made 1 swap; clock report passed at 75.9 ps SS and 52.5 ps FF.
    * - E6
      - The area recovery at global route (``repair_timing -recover_power``) sizes drivers down
        without checking slew. On run route-12's tree database it took the pins over the limit at
@@ -431,13 +432,13 @@ of the BIST handshake with core resets swept over the end of an APB run.
        added 480 buffers for them, and the final database had 68,057 logic cells against the
        flow's own bound of 68,000.
      - medium
-     - Open: global route gives the driver of each net that the recovery took inside the 20% slew
-       margin its earlier master back (commit 767a0cb). A second ``repair_design`` there was tried
-       first and added 748 buffers.
-     - ``scripts/check_cells.py`` in run route-12's ``make signoff`` (failed, 68,057). The stage
-       on route-12's tree database outside the flow: 595 drivers restored in one pass, no pin
-       left inside the margin, 67,504 logic cells and 9,941.1 um2 at global route. Run route-13
-       (under way) lays it out.
+     - Mended: global route gives the driver of each net that the recovery took inside the 20%
+       slew margin its earlier master back (commit 767a0cb). A second ``repair_design`` there was
+       tried first and added 748 buffers.
+     - ``scripts/check_cells.py`` in run route-12's ``make signoff`` (failed, 68,057). Run
+       route-13 (flow of 767a0cb): 595 drivers restored at global route, 20 slew pins after
+       detailed route (route-12: 5,332), 36 new cells in the first ECO round (route-12: 492);
+       ``scripts/check_cells.py`` in its ``make signoff`` passed with 67,559 logic cells.
    * - W1
      - Copying the changed registers' fan-in cones from the patched RTL's synthesis would bring a
        second grant. Each age count restarts when its head commits, and a bank's commit is the

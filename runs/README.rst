@@ -344,14 +344,16 @@ Each row is one run of the flow at full size, SS corner, flow SDC. Slack is in p
    * - route-13
      - the mended BIST crossing, flow 767a0cb
      - route-12's stages to the clock trees, then global route with the slew restore after the
-       area recovery; detailed route clean, 20 slew pins after it (route-12: 5,332); Vt
-       recovery done, ECO round 1 under way at the end of the session that landed this row
-     - -58.4 (routed, flow)
-     - -
-     - -2.2 (FF, flow)
+       area recovery; detailed route clean, 20 slew pins after it (route-12: 5,332); four ECO
+       rounds (36, 19 and 0 new cells, the fourth changing none), skew stage (1 swap); SIGNOFF
+       PASS (29 passed, goals 13 of 13) and every own check passed, 67,559 logic cells;
+       ``make signoff`` met
+     - 16.8
+     - 0
+     - 6.2 (FF)
      - 0
      - 0
-     - 9,941.1 at global route
+     - 9,946.5 without taps, spares included
      - `route-13 <route-13.rst>`_
 
 Records of checks outside the flow: the memory BIST on the routed netlist (`bist-1 <bist-1.rst>`_,

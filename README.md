@@ -49,14 +49,16 @@ The main source (HEAD) is release 1.1's function with one mend since: a core res
 of an APB BIST run and the APB side's load of its result could rewrite the result while that side
 was loading it, so that a run that found a failing macro could read as passing. The core's
 acknowledge now holds the result through a core reset until the APB side has taken it (doc/spec.rst,
-BIST; design review row B1; run bist-crossing-1; `make bist-crossing`). Run route-12
-(runs/route-12.rst) laid the mend out with release 1.2's flow. Its last `make signoff`, at commit
-f8bdb32 with the clock skew stage, gave **SIGNOFF PASS** (29 passed, release 1.2's goals 13 of 13)
-and passed every own check but one: 68,057 logic cells stand against the flow's own bound of
-68,000 (`signoff/pending`, row `check-cells`). So the mended design is **not signed off** (see
-Status). The cause is read: the area recovery at global route left slew pins that the ECO
-repaired with 480 buffers. Commit 767a0cb mends that in the global-route stage, and run route-13
-(runs/route-13.rst) lays the mend out with it; it was under way when this landed. Release 1.2 (the
+BIST; design review row B1; run bist-crossing-1; `make bist-crossing`). Run route-13
+(runs/route-13.rst) laid the mend out with release 1.2's flow at commit 767a0cb, which restores
+after the area recovery at global route the drivers that it had taken inside the slew margin. Its
+`make signoff` (in the run's clone at f2f30bf, whose stage files equal 767a0cb's) gave **SIGNOFF
+PASS** (29 passed, release 1.2's goals 13 of 13) and passed every own check: "sign-off met: every
+step passed". The mended design is signed off on that run. The run is not one piece from an empty
+build folder: its stages to the clock trees were kept from run route-12 (same inputs), and it ran
+over two sessions. Run route-12 (runs/route-12.rst), of the same RTL with the flow before
+767a0cb, also passed `signoff run` but missed the flow's own bound on logic cells (68,057 against
+68,000). Release 1.2 (the
 hold and power recovery with spare cells, doc/spec.rst, Hold and power recovery, and Spare cells)
 is paused and not declared; runs route-10 and route-11 are of the RTL before the mend and have no
 sign-off verdict. The signed-off releases remain 1.0 and 1.1.
@@ -133,6 +135,29 @@ that the ECO moved or adds.
 | No control output unknown after a core reset with an aged head | none unknown | pass on the ECO netlist | `make xcheck-netlist` |
 | Hand-off views, memory BIST on the ECO netlist | pass | pass | `make view-check`, `make bist-netlist` |
 
+### HEAD (the mended BIST crossing), run route-13
+
+Sign-off figures come from run route-13's `signoff run signoff/vesoul_rf.toml --record` inside
+`make signoff` in the run's clone at commit f2f30bf (stage files equal to 767a0cb's): SIGNOFF
+PASS, 29 passed, release 1.2's goals 13 of 13. Own checks come from the same `make signoff`
+("sign-off met: every step passed"). The release 1.1 targets above hold; the rows list what this
+run measured.
+
+| Target (specification) | Limit | Measured | Check |
+|---|---|---|---|
+| Bench, coverage, mutants, netlist bench | all pass; 90%; 85% of 30, 70% of 20 | 16 of 16, gatesim 24 of 24; 100%, 100%; 96.7%, 95% | `signoff` bench, coverage, mutants, gatesim |
+| Setup, SS (func and bist) | at least +15 ps (release 1.2 goal) | +16.8 ps (`u_arbiter.land_collect[2]` to a collector clock gate's enable); +123.9 ps at TT | `signoff` slack, goals |
+| Hold, FF (every mode) | at least +5 ps (release 1.2 goal) | +6.2 ps (`req_swizzle[17]` to `u_arbiter.set_info[305]`), +12.0 ps at TT, +18.5 ps at SS | `signoff` slack, goals |
+| Slew, capacitance | 320 ps | 0 pins over (closest 303.4 ps at SS, 300 ps at FF) | `signoff` electrical |
+| `core_clk` port skew at the port registers | 47.2 ps | 32.8 ps at SS | `signoff` clocks |
+| `core_clk` insertion and skew, extracted | 350 ps, 80 ps | 319.7 ps, 75.9 ps at SS; 230.3 ps, 52.5 ps at FF | `make clock-report` |
+| Standard-cell area | at most 10,000 um2 (release 1.2 goal) | 9,946.5 um2 | `signoff` goals |
+| Power in the virus, SS | at most 172 mW (release 1.2 goal) | 170.1 mW (124.2 mW of it the SRAMs' estimate; leakage 1.32 mW) | `signoff` power, goals |
+| Static IR drop at simulated power | 2.4% | 1.35% VDD (8.52 mV), 1.46% VSS (9.21 mV), both at SRAM pins | `signoff` ir |
+| Logic cells, spares apart | at most 68,000 (the flow's own bound) | 67,559; SLVT 1.0%; aspect 1.3004 | `scripts/check_cells.py` |
+| DRC, LVS, routing | clean | 0 DRC markers, 0 router violations, routing 6 of 6 | `signoff` drc, lvs, routing |
+| Scan, four-state, BIST on the final netlist, BIST crossing | pass | pass; 1,781 hold cells | `make scan-sim`, `xcheck`, `xcheck-netlist`, `bist-netlist`, `bist-crossing` |
+
 ## Status
 
 Closed:
@@ -154,8 +179,9 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME (commit d92afd3: 7 passed, 0 failed, about 22
-  minutes at `nice -n 10` beside run route-13's global route; 615ce2c passed too).
+- CI passes in a clean clone with an empty HOME: f2f30bf with `signoff/pending` emptied, 7 passed,
+  0 failed, 31 minutes at `nice -n 10` beside run route-13's build step (d92afd3 and 615ce2c
+  passed too).
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
@@ -174,52 +200,45 @@ Closed:
   1.0 is closed in release 1.1.
 
 - `make bist-netlist` folds the SDF paths of inputs that share a net (the spare cells' tied inputs);
-  on run route-12's final netlist it passed at SS and FF with no SDF error (run route-11 had
-  1,530).
+  on the final netlists of runs route-12 and route-13 it passed at SS and FF with no SDF error
+  (run route-11 had 1,530).
+
+- The BIST result crossing mend (commit 672b28f): in the RTL, its constraints comment and crossing
+  entry, tested at RTL (`make bist-crossing`: 1,099 cases, 0 misses; the controller before the
+  mend and the mutants check's one new survivor both fail it; run bist-crossing-1), and laid out
+  and signed off by run route-13 (runs/route-13.rst; table above): `make signoff` in the run's
+  clone at f2f30bf gave SIGNOFF PASS (29 passed, goals 13 of 13) and passed every own check, with
+  67,559 logic cells against the flow's bound of 68,000. Run route-12, the same RTL with the flow
+  before commit 767a0cb, passed `signoff run` but had 68,057 logic cells: the area recovery at
+  global route left 5,064 slew pins that the first ECO round repaired with 480 buffers (design
+  review row E6). From 767a0cb global route gives those drivers their earlier masters back; in
+  run route-13 detailed route left 20 slew pins and the four ECO rounds added 55 cells.
 
 RTL freeze: the RTL was frozen at commit 44fb2a6, the RTL of every run from place-4 to route-8.
 It has changed twice since: the write age limit of release 1.1, and the mend of the BIST result
 crossing at commit 672b28f (`rtl/rf_mbist.v`, design review row B1, from a failing test). A later
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Open (`signoff/pending` holds one row of our own, `check-cells`; no sign-off item has been
-judged as failing on HEAD).
+Open (`signoff/pending` is empty; no sign-off item has been judged as failing on HEAD).
 
-- The BIST result crossing mend (commit 672b28f) is in the RTL, its constraints comment and
-  crossing entry, and tested at RTL (`make bist-crossing`: 1,099 cases, 0 misses; the controller
-  before the mend and the mutants check's one new survivor both fail it; run bist-crossing-1).
-- Run route-12 (runs/route-12.rst) laid it out: the flow of commit 16a6006 (area and power
-  recovery at global route, commit 53c58de), ECO rounds 2 to 5 carried on by hand with the flow's
-  scripts after a session's end had stopped round 2, then stage `6_skew` through make (615ce2c)
-  and `make signoff` at f8bdb32, whose files for every stage are the same. `signoff run`: SIGNOFF
-  PASS, 29 passed; setup +17.1 ps at SS, hold +6.1 ps at FF, 9,927.0 um2 of standard cells,
-  170.2 mW in the power virus at SS, IR drop 9.21 mV (1.46%). Own checks: all passed, the clock
-  report among them (`core_clk` skew 75.8 ps at SS, 55.8 ps at FF), but
-  **`scripts/check_cells.py`**, 68,057 logic cells over the flow's own bound of 68,000. `make
-  signoff` therefore reports "sign-off not met", and the mend is not signed off. The run is also
-  not one piece from an empty build folder: its stages were made at four commits whose stage
-  files are equal, and four ECO rounds were run by hand.
-- The logic cells: 480 of them are the first ECO round's buffers on 5,064 slew pins that the area
-  recovery at global route left (it sizes drivers down without checking slew; design review row
-  E6). From commit 767a0cb global route gives those drivers their earlier masters back; on
-  route-12's tree database, outside the flow, that left no pin inside the 20% margin, with 67,504
-  logic cells and 9,941.1 um2 at global route. Run route-13 (runs/route-13.rst) lays it out from
-  route-12's tree database. Its global route gave the same figures, and its routed database had
-  20 slew pins where route-12's had 5,332, but setup 25 ps worse (-58.4 ps at SS in the flow's
-  timing, a hold cell driving a long wire on a `wb_data` input and write data into two SRAMs).
-  Its ECO rounds were under way when this landed, so HEAD's flow has no result after the Vt
-  recovery yet.
+- Run route-13 is not one piece from an empty build folder: its stages to the clock trees were
+  kept from run route-12 (their inputs are the same), and its stages ran over two sessions through
+  the same `make signoff` with the build folder linked back. Its hand-off views are not committed,
+  since release 1.2 is paused.
 - The skew: the ECO rounds reroute nets near changed cells, clock nets among them (row E5). Stage
   `6_skew` repairs the skew afterwards by threshold swaps in the cells' footprints; the cause
   stays.
 - A whole `make signoff` (build, then sign-off and the own checks) takes longer than one working
-  session on the machine of run route-12 (about 4.5 hours to the ECO, 3 h 20 min of ECO rounds,
-  2 h 7 min of `signoff run`). It must start at the beginning of a session, or be carried in
+  session here: in run route-13 global route took 31 min, detailed route 1 h 58 min, the ECO
+  rounds 2 h 6 min and `signoff run` 1 h 16 min (run route-12: 3 h 20 min of ECO rounds, 2 h
+  19 min of `signoff run`). It must start at the beginning of a session, or be carried in
   stages whose build folder survives between sessions.
 - Release 1.2 is paused: its Liberty views and spare list were removed from `views/` with their
   `[[rebuilt]]` entries (they were built from route-11's database of the RTL before the mend), and
-  its goals stay in `signoff/vesoul_rf.toml`. Open for it: a signed-off database, `signoff run
-  --release`, the integration notes' figures and the design review rows H1 to H4's final parts.
+  its goals stay in `signoff/vesoul_rf.toml`. Open for it: the hand-off views of a signed-off
+  database of HEAD's RTL (run route-13's is one) committed with their `[[rebuilt]]` entries,
+  `signoff run --release`, the integration notes' figures and the design review rows H1 to H4's
+  final parts.
 
 These are the weaknesses we know of:
 
