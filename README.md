@@ -179,9 +179,9 @@ Closed:
   the LEF, which release 1.2 must equal; the view check and the BIST simulation on
   the final netlist pass (runs route-8 and bist-2); the IR maps and the integration notes
   (doc/integration.rst) come from run route-8.
-- CI passes in a clean clone with an empty HOME: f2f30bf with `signoff/pending` emptied, 7 passed,
-  0 failed, 31 minutes at `nice -n 10` beside run route-13's build step (d92afd3 and 615ce2c
-  passed too).
+- CI passes in a clean clone with an empty HOME: commit f876d7d, 7 passed, 0 failed, about 22
+  minutes (earlier: f2f30bf with `signoff/pending` emptied, d92afd3 and 615ce2c). Later commits
+  change only the README.
 - ECO 1's design: the age rule in the specification and interface (doc/spec.rst, Write age limit;
   doc/interface.rst, Write completion), the RTL, bench, model and four-state bench changes, the
   netlist edit, its own sign-off configuration with `[frozen]` and goals, and the ECO's own checks
